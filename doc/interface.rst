@@ -152,12 +152,13 @@ Offset   Name              Access  Reset          Fields
 =======  ================  ======  =============  ==============================================
 
 ``fab_irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set, two
-to three ``fab_clk`` cycles after the bit changes. PMIN, SHIFT, TH0 to TH2,
-PASSES and the kernel set are sampled when a view's passes start, so a write
-during a view acts on the next view. ENABLE acts at the next view boundary of
-the detector stream: a view already begun is binned to its end. IRQ_STATUS
-bits set by the engine in the same cycle as a W1C write of the same bit stay
-set.
+to three ``fab_clk`` cycles after the bit changes. PMIN, SHIFT, TH0 to TH2 and
+PASSES are sampled when a view's passes start, so a write during a view acts
+on the next view. The kernel set is taken from ``det_kset`` on the view's
+first beat and handed to the partitions when the passes start. ENABLE acts at
+the next view boundary of the detector stream: a view already begun is binned
+to its end. IRQ_STATUS bits set by the engine in the same cycle as a W1C write
+of the same bit stay set.
 
 4.3 Memory windows
 ------------------

@@ -105,7 +105,9 @@ partition ``p`` at ``(r, c)`` is
    R_p(r, c) = sum over i = 0..8, j = 0..12 of K_p(i, j) * img_p(r + i - 4, c + j - 6)
 
 with samples outside the coarse view read as zero, and the sum kept in 40
-bits. The top sums the four results and scales the sum:
+bits. The sum of the four results needs 42 bits and cannot overflow, because
+117 products of at most 2^30 each stay below 2^37. The top sums the four
+results and scales the sum:
 
 .. code-block:: text
 
@@ -126,8 +128,8 @@ function:
 
 The result therefore depends on ``LANES``, and the reference model takes it as
 a parameter. The initial weights of a view come from ``P = m`` for every
-sample. A view runs ``PASSES`` passes (1 to 4, three by default). The scatter
-map of the view is the ``S`` of its last pass.
+sample, without the PMIN bound. A view runs ``PASSES`` passes (1 to 4, three
+by default). The scatter map of the view is the ``S`` of its last pass.
 
 2.6 Correction
 --------------

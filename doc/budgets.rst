@@ -1,0 +1,110 @@
+.. ===========================================================================
+.. budgets.rst : timing budgets at the partition pins
+.. ===========================================================================
+
+===============================
+Coney-SCE partition budgets
+===============================
+
+1 Boundary
+==========
+
+Every signal pin of ``sce_part`` is timed against ``core_clk``. The top drives
+each input from a register and takes each output into a register, so a path
+across the boundary is a register-to-register path of one core period
+(0.675 ns) that the two levels share. The static pins ``scan_en``,
+``scan_mode`` and ``grp_id`` carry no transitions in operation. The first two
+are held by case analysis in each mode, and ``grp_id`` is timed like the other
+inputs.
+
+The share of the top is stated as a port delay in the partition's
+constraints, counted from the mean clock arrival at the partition's
+registers. The partition meets its side with the remainder, less the clock
+uncertainty of 20 ps.
+
+2 Derivation
+============
+
+The delays below are those of the kit's RVT cells at the SS corner, read from
+its Liberty with a 4 fF load, and carry the late derate of 5%. The route
+between the top's register and the partition pin is one ``BUFx4`` repeater
+and the wire across a 12 um channel and the strip beside it. The skew term is
+the spread of port registers about the mean arrival that the clock tree is
+held to (30 ps).
+
+The following table gives the outside delay of an input.
+
+=========================================  ===========
+Term                                       Delay (ps)
+=========================================  ===========
+``DFFHQNx1`` clock to output               68
+repeater and wire to the partition pin     56
+skew between the two clock trees           30
+**outside delay**                          **154**
+=========================================  ===========
+
+The following table gives the outside delay of an output.
+
+=========================================  ===========
+Term                                       Delay (ps)
+=========================================  ===========
+repeater and wire from the partition pin   56
+``DFFHQNx1`` setup                         30
+skew between the two clock trees           30
+**outside delay**                          **116**
+=========================================  ===========
+
+Both estimates are rounded up to 30% of the period (202.5 ps), which leaves
+the top about one more repeater of margin on inputs and two on outputs. The
+partition then has 452.5 ps from an input pin to its first register, and from
+its last register to an output pin. Its own paths there take a buffer and a
+register (about 114 ps), because every input and output of the partition is
+registered next to its pin.
+
+The scan chains cross the boundary through DLLx1 lockup latches of the top,
+which are open while the clock is low. In scan shift (5.0 ns) a chain input
+therefore changes half a period after the rising edge. Its outside delay is
+2,500 ps, then 61 ps through the latch, 56 ps of route and 30 ps of skew,
+together 2,647 ps or 53% of the period. That is rounded up to 55%. A chain
+output ends at a latch that closes on the rising edge, so its outside delay
+is that of any other output.
+
+The minimum delays are zero. A register of the top holds its output for at
+least its clock-to-output time after the edge, so the true minimum lies some
+50 ps above zero, and the partition repairs hold at its pins against the
+stricter figure.
+
+3 Budgets
+=========
+
+The following table gives the budgets at the partition pins, in percent of
+the ``core_clk`` period of the mode (0.675 ns in func, capture and bist,
+5.0 ns in shift). Every input is driven by ``BUFx2_ASAP7_75t_R`` and every
+output drives 4 fF.
+
+.. list-table:: Partition pin budgets
+   :header-rows: 1
+
+   * - Pins
+     - Direction
+     - Max delay
+   * - ``core_rst_n``, ``grp_id``, ``cmd_*``, ``img_*``, ``krn_valid``,
+       ``krn_write``, ``krn_addr``, ``krn_wdata``, ``bist_start``
+     - input
+     - 30%
+   * - ``sts_*``, ``res_*``, ``krn_rvalid``, ``krn_rdata``, ``bist_busy``,
+       ``bist_done``, ``bist_fail``
+     - output
+     - 30%
+   * - ``scan_in``
+     - input
+     - 55%
+   * - ``scan_out``
+     - output
+     - 30%
+
+The top must meet the same figures from its side. A top register that
+launches into a partition pin has 202.5 ps less the clock uncertainty to
+reach it, and one that captures from a partition pin must be reached within
+the same time after the pin. The strips keep these registers beside the
+partition edges for that reason.
