@@ -85,8 +85,8 @@ the streams.
 ================
 
 The slave answers on ``fab_clk`` and bridges every access to the core domain
-with a four-phase handshake, so each transfer has wait states (about 3
-``fab_clk`` cycles and 4 ``core_clk`` cycles). Only word transfers
+with a four-phase handshake, so each transfer has about five ``fab_clk``
+wait states. Only word transfers
 (``ahb_hsize = 2``) to mapped addresses are accepted. Every other transfer
 ends with a two-cycle ERROR response: ``ahb_hreadyout`` low with
 ``ahb_hresp`` high, then both high. IDLE and BUSY transfers get a zero-wait
@@ -199,7 +199,7 @@ BYPASS           1111     1 bit          bypass; also every unlisted code
 
 After Test-Logic-Reset the IR holds IDCODE. BIST_CTRL captures its current
 value and takes the shifted value at Update-DR. A rising START bit starts the
-controllers that MASK selects, two to three ``core_clk`` cycles after
+controllers that MASK selects, three to four ``core_clk`` cycles after
 Update-DR, and a START already high starts nothing. BIST_STATUS captures the
 status, synchronized to TCK, and ignores Update-DR. DONE bits stay high until
 the next start.
@@ -264,7 +264,16 @@ Initial weights arrive in raster order of a view, and updates in raster order
 of each pass. The top sends ``cmd_start`` once rows 0 to 4 of the initial
 weights have been sent, and the first initial weight of the next view only
 after the last update of the current view. Results leave in raster order, one
-a cycle at most, with ``res_index`` counting through each pass.
+a cycle at most, with ``res_index`` counting through each pass. Updates and
+initial weights share the ``img_`` port, and the top gives updates priority.
+An update reaches the ``img_`` pins 14 cycles (west) or 15 cycles (east) after
+its result left the ``res_`` pins, and the partition accepts any latency from
+4 to 17 cycles, which keeps the whole loop within 20 stages.
+
+A kernel read issued with ``krn_valid`` in cycle ``c`` returns with
+``krn_rvalid`` in cycle ``c + 3``, and accesses may follow back to back.
+``sts_busy`` rises within two cycles of ``cmd_start``. After ``cmd_flush`` or
+``core_rst_n`` falls, every input is accepted from the next cycle on.
 
 7 Requests that meet
 ====================

@@ -357,9 +357,9 @@ use and multiplies one coefficient a cycle into every lane.
 The image macros have no write mask. The partition reads each destination word
 ahead, merges every arriving sample into it and writes the word after every
 sample, so a sample is in the SRAM one cycle after the partition's input
-register. The partition holds a group's center-row load until every sample of
-earlier groups of the pass has been written, and in the first pass until the
-initial weights of the rows below have arrived. The testbench asserts that
+register. In the first pass the partition holds each row load until that
+row's initial weights have arrived, and in every pass it holds the center-row
+load until every sample of earlier groups of the pass has been written. The testbench asserts that
 this interlock never stalls once a pass has started.
 
 The reweighting path is counted in register stages from a partition's result
