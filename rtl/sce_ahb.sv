@@ -51,6 +51,12 @@ module sce_ahb (
   logic        pending_next;
   logic        error_first;
   logic        error_first_next;
+  logic        ready_q;
+  logic        resp_q;
+  logic [31:0] rdata_q;
+  logic        last_q;
+  logic        late_first;
+  logic        late_error;
 
   sync_2ff #(.WIDTH(3)) u_sync (
     .clk (clk),
@@ -112,11 +118,21 @@ module sce_ahb (
   assign error_first_next = reject || abort || (complete && br_err);
 
   always_ff @(posedge clk) begin
-    error_first   <= error_first_next;
-    ahb_hreadyout <= !(error_first_next || pending_next);
-    ahb_hresp     <= error_first_next || error_first;
-    ahb_hrdata    <= (complete && !br_err) ? br_rdata : '0;
+    error_first <= error_first_next;
+    ready_q     <= !(error_first_next || pending_next);
+    resp_q      <= error_first_next || error_first;
+    rdata_q     <= (complete && !br_err) ? br_rdata : '0;
+    last_q      <= complete;
+    late_error  <= last_q && !rst_n;
   end
+
+  // A transfer whose last cycle is already on the bus when the synchronized
+  // reset asserts is turned into the first cycle of an ERROR here, because
+  // the registered response was decided one edge before the reset arrived.
+  assign late_first    = last_q && !rst_n;
+  assign ahb_hreadyout = ready_q && !late_first;
+  assign ahb_hresp     = resp_q || late_first || late_error;
+  assign ahb_hrdata    = late_first || late_error ? '0 : rdata_q;
 
   // interrupt
   always_ff @(posedge clk)
