@@ -106,7 +106,8 @@ as it stood, and the specification was changed as the row gives.
      - high
      - The index is the leading-one position of ``P`` and the next four bits,
        with an 8-bit fraction for the interpolation (plan, section 2.4). The
-       normalization stage makes the loop 17 stages west and 18 east.
+       normalization stage and two-stage interpolations make the loop 18
+       stages west and 19 east.
      - Model self-check of the index against a plain restatement;
        ``workload`` and ``iter1`` exact against the model over paths of 0 to
        40 cm.

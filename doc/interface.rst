@@ -67,8 +67,10 @@ withdraw or change a beat while valid is high and ready is low. ``det_ready``
 and ``rep_ready`` may be low for any number of cycles, and ``out_valid`` does
 not wait for ``out_ready``.
 
-The engine holds three views in flight: one being binned, one in its passes
-and one being replayed. ``det_ready`` is low while both bin banks are full,
+In steady state the engine holds three views in flight: one being binned,
+one in its passes and one being replayed. When the replay lags, up to four
+can be held: two finished scatter maps waiting for replay, one binned view
+waiting for a scatter bank and one being binned. ``det_ready`` is low while both bin banks are full,
 which happens when binning runs more than one view ahead of the passes.
 ``rep_ready`` is low until the scatter map of the next view in order is
 complete, and while the output stage is full. Back-pressure on ``out_ready``
@@ -134,7 +136,7 @@ Offset   Name              Access  Reset          Fields
 0x04     CTRL              RW      0x0000_0020    0 ENABLE: accept new views;
                                                   5:4 PASSES: passes a view minus 1
 0x08     STATUS            RO      0x0000_0000    0 BUSY: a view in flight; 1 BIST: a BIST run
-                                                  under way; 4:2 VIEWS: views in flight (0 to 3)
+                                                  under way; 4:2 VIEWS: views in flight (0 to 4)
 0x0C     IRQ_STATUS        W1C     0x0000_0000    0 VIEW_DONE: a scatter map completed;
                                                   1 DET_LEN; 2 REP_LEN; 3 ECC_SEC: a single
                                                   error corrected; 4 ECC_DED: a double error
@@ -153,9 +155,10 @@ Offset   Name              Access  Reset          Fields
 
 ``fab_irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set, two
 to three ``fab_clk`` cycles after the bit changes. PMIN, SHIFT, TH0 to TH2 and
-PASSES are sampled when a view's passes start, so a write during a view acts
-on the next view. The kernel set is taken from ``det_kset`` on the view's
-first beat and handed to the partitions when the passes start. ENABLE acts at
+PASSES are sampled when the initial weights of a view start, so a write
+during a view acts on the next view. The kernel set is taken from
+``det_kset`` on the view's first beat and handed to the partitions when the
+passes start. ENABLE acts at
 the next view boundary of the detector stream: a view already begun is binned
 to its end. IRQ_STATUS bits set by the engine in the same cycle as a W1C write
 of the same bit stay set.
@@ -266,7 +269,7 @@ weights have been sent, and the first initial weight of the next view only
 after the last update of the current view. Results leave in raster order, one
 a cycle at most, with ``res_index`` counting through each pass. Updates and
 initial weights share the ``img_`` port, and the top gives updates priority.
-An update reaches the ``img_`` pins 14 cycles (west) or 15 cycles (east) after
+An update reaches the ``img_`` pins 15 cycles (west) or 16 cycles (east) after
 its result left the ``res_`` pins, and the partition accepts any latency from
 4 to 17 cycles, which keeps the whole loop within 20 stages.
 

@@ -369,26 +369,28 @@ register to the image write.
 Stage                                     West        East
 ========================================  ==========  ==========
 result register (partition)               1           1
-east partial sum (east strip)             1           1
-top input register and adder              1           1
+partial sum of a column                   1           1
+sum of the columns                        1           1
 scaling and clamp                         1           1
 mean and primary                          1           1
 leading-one normalization                 1           1
 thickness table read                      2           2
-thickness interpolation                   1           1
+thickness interpolation                   2           2
 amplitude table read                      2           2
-amplitude interpolation                   1           1
-weight multiply and saturation            2           2
-broadcast register                        1           1
+amplitude interpolation                   2           2
+weight multiply, first stage              1           1
+weight saturation and broadcast register  1           1
 east broadcast register (east strip)      0           1
 partition input register                  1           1
 image write                               1           1
-**total**                                 **17**      **18**
+**total**                                 **18**      **19**
 ========================================  ==========  ==========
 
-The west partitions' results wait one cycle for the east partial sum, so both
-columns count that stage. The bound is 20 cycles, and the results of a group
-reach every image long before the next group loads its center row.
+Each column's two results are added as they arrive, the east column's in the
+east strip, and the sum of the columns takes a cycle of its own for the wire
+from the east strip. Each interpolation takes two stages because its 16 x 8
+product alone fills a clock period at SS. The bound is 20 cycles, and the
+results of a group reach every image long before the next group loads its center row.
 
 7 Test
 ======
