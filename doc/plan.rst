@@ -178,8 +178,8 @@ Unit              Function                                                   Cel
 ``sce_cfg``       core register file and memory windows                      2,000
 ``sce_tap``       IEEE 1149.1 TAP                                            1,000
 ``sce_mbist``     March C- controller (also used in each partition)          1,000
-wrappers          ``sram_*`` with BIST collar, ``clock_gate``,               2,000
-                  ``sync_2ff``, ``reset_sync``, ``lockup_latch``
+wrappers          ``sram_*`` with BIST collar, ``sync_2ff``,                 2,000
+                  ``reset_sync``
 ================  =========================================================  ======
 
 The partition contains the following units, at 24 lanes.
