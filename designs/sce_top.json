@@ -94,6 +94,8 @@
   "macros": [
     "fakeram7_2048x39",
     "fakeram7_256x32",
+    "fakeram_256x64",
+    "fakeram_256x128",
     "sce_part"
   ],
   "platform": "asap7",
