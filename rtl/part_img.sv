@@ -70,7 +70,12 @@ module part_img #(
     else
       merge_base = update_buffer[in_bank];
     merged = merge_base;
-    merged[16 * img_index[1:0] +: 16] = in_value;
+    // The sample goes in through fixed slices. An indexed part-select here
+    // comes back from synthesis as a select at a negative offset, which the
+    // simulator takes as offset zero.
+    for (int s = 0; s < 4; s++)
+      if (img_index[1:0] == 2'(s))
+        merged[16 * s +: 16] = in_value;
   end
 
   logic [3:0]      refill_pending;
