@@ -472,3 +472,20 @@ needs 4,800 views in 0.25 s, at most 77,083 cycles a view.
 At 21 lanes or fewer a view misses the rotation, so ``LANES`` is set within
 22 to 32, nearest 66,000 partition cells at the first synthesis. Four
 iterations run below the rotation rate.
+
+The first synthesis gave the following partition sizes at SS, before scan
+and placement. Every setting stays below the estimate, so ``LANES`` is set to
+32, the top of its range, and a view takes 45,700 cycles at three passes. The
+partition is correspondingly smaller than planned, and the outline follows
+from the netlist at 62% utilization.
+
+=========  ========  =========  ==========
+``LANES``  Cells     Registers  Pass cycles
+=========  ========  =========  ==========
+22         36,623    7,267      22,464
+24         39,598    7,751      22,464
+26         41,861    8,260      18,720
+28         44,141    8,744      18,720
+30         46,026    9,228      18,720
+32         47,637    9,737      14,976
+=========  ========  =========  ==========

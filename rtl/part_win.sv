@@ -3,7 +3,7 @@
 // ===========================================================================
 
 module part_win #(
-  parameter int LANES = 24
+  parameter int LANES = 32
 ) (
   input  logic                   clk,
   input  logic                   row_advance,

@@ -3,7 +3,7 @@
 // ===========================================================================
 
 module sce_part #(
-  parameter int LANES = 24
+  parameter int LANES = 32
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

@@ -10,7 +10,7 @@ module sce_part_tb;
   // Sizes and limits
   // =========================================================================
 
-  localparam int LANES       = 24;
+  localparam int LANES       = 32;
   localparam int SAMPLES     = 4096;
   localparam int PASS_CYCLES = (128 + LANES - 1) / LANES * 32 * 117;
   localparam int GRACE       = 4;
