@@ -1,0 +1,97 @@
+# ===========================================================================
+# settings.tcl : top layout settings, by stage
+# ===========================================================================
+
+set design sce_top
+
+set partition_master sce_part
+set part_views $::env(PART_VIEWS)
+set macro_views [list \
+  [list $platform_dir/lef/fakeram7_2048x39.lef $platform_dir/lib/NLDM/fakeram7_2048x39.lib] \
+  [list $platform_dir/lef/fakeram7_256x32.lef  $platform_dir/lib/NLDM/fakeram7_256x32.lib] \
+  [list $part_views/$partition_master.lef $part_views/${partition_master}_SS.lib]]
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+set core_margin     1.08
+set west_strip      95.0
+set east_strip      20.0
+set channel         12.0
+
+# Partitions, west to east and south to north, with their orientations
+set partitions {
+  u_part0 R0   west north
+  u_part1 MY   east north
+  u_part2 MX   west south
+  u_part3 R180 east south
+}
+set corner_size     25.0
+set corner_layers   {M7}
+
+set buffer_master   fakeram7_2048x39
+set table_master    fakeram7_256x32
+set buffer_rows     {{u_bin2 u_bin3 u_sct1} {u_bin0 u_bin1 u_sct0}}
+set table_order     {u_amp u_thk}
+set macro_orient    MY
+set column_gap      4.0
+set macro_halo      2.0
+set macro_y_grid    0.048
+
+set tap_distance    25.0
+set row_min_width   14.0
+
+set signal_layers   M2-M7
+set side_pin_layer  M6
+set south_pin_layer M5
+set out_pin_window  40.0
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+set rail_width      0.018
+set m5_width        0.12
+set m5_spacing      0.072
+set m5_pitch        2.16
+set m5_offset       0.30
+set m6_width        0.288
+set m6_spacing      0.096
+set m6_pitch        4.32
+set m6_offset       0.513
+set m7_width        0.544
+set m7_spacing      0.544
+set m7_pitch        10.8
+set m7_offset       2.0
+set m8_width        1.6
+set m8_spacing      1.6
+set m8_pitch        10.8
+set m8_offset       2.0
+set m9_width        1.6
+
+# Bumps: VDD and VSS alternate on the pitch. Each bump's pad lies over one
+# M9 strap of its own net, so M9 runs in VDD/VSS pairs under every column.
+set bump_pitch      50.0
+set bump_pad        16.0
+set bump_pair_gap   4.4
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+set scan_chains     16
+set scan_twins      {{^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} {SDFHx\1_ASAP7_75t_\2}}
+set scan_exclude    {u_tap*}
+set sync_stage1     *stage1_q*
+set lockup_master   DLLx1_ASAP7_75t_R
+set partition_chain_order {u_part0 u_part2 u_part3 u_part1}
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+set place_density   0.62
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+# The outline follows from the partitions and strips, so only the cells over
+# the rows left to them are bounded.
+set util_limits     {row 0.0 0.75}
