@@ -59,8 +59,8 @@ module part_ctl #(
     return 7'(int'(group) * LANES);
   endfunction
 
-  // next kernel row, or the first of the next group; the flag marks the end
-  // of the view
+  // Next kernel row, or the first row of the next group. The top bit marks
+  // the end of the view.
   function automatic logic [14:0] advance(input position_t at, input logic [1:0] pass_last);
     position_t next;
     logic      over;
@@ -100,10 +100,10 @@ module part_ctl #(
   position_t  fetch_at;
   logic       fetch_end;
 
-  logic       row_start;
-  logic       issue;
-  logic       group_end;
-  logic       view_end;
+  logic        row_start;
+  logic        issue;
+  logic        group_end;
+  logic        view_end;
   logic [14:0] issue_next;
   logic [14:0] fetch_next;
 
@@ -308,6 +308,19 @@ module part_ctl #(
       sts_stall <= sts_busy && !fetch_done && !fetch_allowed;
     end
   end
+
+  // A kernel row waits for its window only when the interlock held the fetch.
+  // Bank conflicts alone must leave the fetch done in time.
+  logic fetch_held;
+
+  always_ff @(posedge clk)
+    if (!rst_n || fetch_start)
+      fetch_held <= 1'b0;
+    else if (!fetch_done && !fetch_allowed)
+      fetch_held <= 1'b1;
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                   state == RUN && row_start && !fetch_done |-> fetch_held);
 
   // ---------------------------------------------------------------------------
   // Window and result timing

@@ -61,26 +61,35 @@ module part_img #(
   logic             init_open;
   logic [3:0][63:0] update_buffer;
   logic [9:0]       update_word;
+  logic             init_same;
+  logic [3:0]       in_slot;
   logic [63:0]      merge_base;
   logic [63:0]      merged;
 
+  assign init_same = init_open && init_word == in_word;
+
+  // The sample goes in through fixed slices. An indexed part-select here
+  // comes back from synthesis as a select at a negative offset, which the
+  // simulator takes as offset zero.
   always_comb begin
+    for (int s = 0; s < 4; s++)
+      in_slot[s] = img_index[1:0] == 2'(s);
     if (img_init)
-      merge_base = init_open && init_word == in_word ? init_buffer : 64'd0;
+      merge_base = init_same ? init_buffer : 64'd0;
     else
       merge_base = update_buffer[in_bank];
-    merged = merge_base;
-    // The sample goes in through fixed slices. An indexed part-select here
-    // comes back from synthesis as a select at a negative offset, which the
-    // simulator takes as offset zero.
     for (int s = 0; s < 4; s++)
-      if (img_index[1:0] == 2'(s))
-        merged[16 * s +: 16] = in_value;
+      merged[16 * s +: 16] = in_slot[s] ? in_value : merge_base[16 * s +: 16];
   end
 
   logic [3:0]      refill_pending;
   logic [3:0][7:0] refill_addr;
   logic [3:0]      refill_return;
+  logic [3:0]      write_issue;
+  logic [3:0]      refill_issue;
+  logic [3:0]      window_issue;
+  logic [3:0][2:0] window_pick;
+  logic [3:0][1:0] window_round;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -94,19 +103,28 @@ module part_img #(
         init_open <= 1'b1;
     end
     wr_index <= img_index;
-    if (img_valid) begin
+    if (img_valid)
       mem_wdata <= merged;
-      if (img_init) begin
-        init_buffer <= merged;
-        init_word   <= in_word;
-      end
-    end
-    for (int b = 0; b < 4; b++)
-      if (img_valid && !img_init && in_bank == 2'(b))
-        update_buffer[b] <= merged;
-      else if (refill_return[b])
-        update_buffer[b] <= mem_rdata[b];
+    if (img_valid && img_init)
+      init_word <= in_word;
   end
+
+  // The buffers take the sample through their own slices, which keeps the
+  // bank select of the write word off their inputs.
+  always_ff @(posedge clk)
+    for (int s = 0; s < 4; s++) begin
+      if (img_valid && img_init) begin
+        if (in_slot[s])
+          init_buffer[16 * s +: 16] <= in_value;
+        else if (!init_same)
+          init_buffer[16 * s +: 16] <= 16'd0;
+      end
+      for (int b = 0; b < 4; b++)
+        if (img_valid && !img_init && in_bank == 2'(b) && in_slot[s])
+          update_buffer[b][16 * s +: 16] <= in_value;
+        else if (refill_return[b])
+          update_buffer[b][16 * s +: 16] <= mem_rdata[b][16 * s +: 16];
+    end
 
   // read-ahead requests
   always_ff @(posedge clk) begin
@@ -150,12 +168,11 @@ module part_img #(
         logic [6:0] first;
         phase = 2'(b) - fetch_word[1:0];
         first = {fetch_word[5], fetch_word} + 7'(phase);
-        for (int r = 0; r < 3; r++) begin
-          logic [6:0] word;
-          word = first + 7'(4 * r);
+        // A word left of column 0 wraps to 64 and above, so one compare
+        // keeps both edges.
+        for (int r = 0; r < 3; r++)
           window_mask[b][r] <= fetch_row_valid && int'(phase) + 4 * r < WORDS &&
-                               !word[6] && !word[5];
-        end
+                               first + 7'(4 * r) < 7'd32;
         window_phase[b] <= phase;
         window_base[b] <= first[5:2];
       end
@@ -176,11 +193,6 @@ module part_img #(
   // A write always goes ahead, because the sample must reach the macro the
   // cycle after its input register. Read-ahead comes next, and the window
   // takes the cycles left over.
-  logic [3:0]      write_issue;
-  logic [3:0]      refill_issue;
-  logic [3:0]      window_issue;
-  logic [3:0][2:0] window_pick;
-  logic [3:0][1:0] window_round;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin

@@ -26,7 +26,8 @@ module part_krn #(
   output logic [LANES-1:0][24:0] lane_coef
 );
 
-  localparam int LEAVES = (LANES + 5) / 6;
+  localparam int SPREAD = 6;
+  localparam int LEAVES = (LANES + SPREAD - 1) / SPREAD;
 
   // ---------------------------------------------------------------------------
   // Memory requests
@@ -117,8 +118,9 @@ module part_krn #(
   // Fan-out tree
   // ---------------------------------------------------------------------------
 
-  // One leaf copy serves six lanes. The copies are equal by design and must
-  // be kept apart in synthesis.
+  // One leaf copy serves six lanes, where a digit bit has some 17 loads in
+  // every lane. The copies are equal by design and must be kept apart in
+  // synthesis.
   logic [24:0]              root;
   logic [LEAVES-1:0][24:0]  leaf;
 
@@ -130,6 +132,6 @@ module part_krn #(
 
   always_comb
     for (int l = 0; l < LANES; l++)
-      lane_coef[l] = leaf[l / 6];
+      lane_coef[l] = leaf[l / SPREAD];
 
 endmodule

@@ -54,12 +54,13 @@ module part_lane (
   end
 
   // ---------------------------------------------------------------------------
-  // Multiplier stage 1: nine terms to three
+  // Multiplier stage 1: nine terms to two
   // ---------------------------------------------------------------------------
 
   pair_t level1 [3];
   pair_t level2 [2];
   pair_t level3;
+  pair_t level4;
 
   always_comb begin
     level1[0] = compress(term[0], term[1], term[2]);
@@ -68,18 +69,18 @@ module part_lane (
     level2[0] = compress(level1[0].sum, level1[0].carry, level1[1].sum);
     level2[1] = compress(level1[1].carry, level1[2].sum, level1[2].carry);
     level3    = compress(level2[0].sum, level2[0].carry, level2[1].sum);
+    level4    = compress(level3.sum, level3.carry, level2[1].carry);
   end
 
-  logic [31:0] part_a;
-  logic [31:0] part_b;
-  logic [31:0] part_c;
+  // Bit 0 of a carry vector is always zero and is not kept.
+  logic [31:0] part_sum;
+  logic [31:1] part_carry;
   logic        first_m1;
 
   always_ff @(posedge clk) begin
-    part_a   <= level3.sum;
-    part_b   <= level3.carry;
-    part_c   <= level2[1].carry;
-    first_m1 <= coef[24];
+    part_sum   <= level4.sum;
+    part_carry <= level4.carry[31:1];
+    first_m1   <= coef[24];
   end
 
   // ---------------------------------------------------------------------------
@@ -90,7 +91,7 @@ module part_lane (
   logic        first_m2;
 
   always_ff @(posedge clk) begin
-    product  <= part_a + part_b + part_c;
+    product  <= part_sum + {part_carry, 1'b0};
     first_m2 <= first_m1;
   end
 
@@ -98,7 +99,8 @@ module part_lane (
   // Accumulator
   // ---------------------------------------------------------------------------
 
+  // first product of a group replaces the sum
   always_ff @(posedge clk)
-    acc <= (first_m2 ? 40'd0 : acc) + {{8{product[31]}}, product};
+    acc <= first_m2 ? {{8{product[31]}}, product} : acc + {{8{product[31]}}, product};
 
 endmodule

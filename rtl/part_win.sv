@@ -81,16 +81,25 @@ module part_win #(
   // Sliding register
   // ---------------------------------------------------------------------------
 
-  logic [SPAN-1:0][14:0] window;
+  logic [SPAN-1:0][14:0]    window;
+  logic [4*WORDS-1:0][14:0] staged;
 
-  function automatic logic [14:0] staged(input int position);
-    return staging[position / 4][16 * (position % 4) +: 15];
-  endfunction
+  always_comb
+    for (int p = 0; p < 4 * WORDS; p++)
+      staged[p] = staging[p / 4][16 * (p % 4) +: 15];
 
   always_ff @(posedge clk)
     if (win_load) begin
       for (int x = 0; x < SPAN; x++)
-        window[x] <= load_pad[x] ? 15'd0 : staged(int'(load_offset) + x);
+        if (load_pad[x])
+          window[x] <= 15'd0;
+        else
+          case (load_offset)
+            2'd0: window[x] <= staged[x];
+            2'd1: window[x] <= staged[x + 1];
+            2'd2: window[x] <= staged[x + 2];
+            default: window[x] <= staged[x + 3];
+          endcase
     end else if (win_shift) begin
       window <= {15'd0, window[SPAN-1:1]};
     end
