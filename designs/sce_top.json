@@ -27,6 +27,7 @@
     "rtl/sce_cfg.sv",
     "rtl/sce_tap.sv",
     "rtl/sce_bist_ctl.sv",
+    "rtl/sce_west.sv",
     "rtl/sce_top.sv"
   ],
   "inc": [],

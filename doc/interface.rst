@@ -237,7 +237,7 @@ Port                Dir    Width   Function
 ``cmd_flush``       in     1       while high, every unit but the BIST controller is held in
                                    its reset state (a BIST run at any level)
 ``sts_busy``        out    1       high from ``cmd_start`` until the last result is sent
-``sts_stall``       out    1       the center-row interlock is waiting
+``sts_stall``       out    1       the window-row interlock is waiting
 ``img_valid``       in     1       a weight arrives
 ``img_init``        in     1       1: an initial weight of a view; 0: a pass update
 ``img_index``       in     12      sample index ``n``
@@ -277,6 +277,32 @@ A kernel read issued with ``krn_valid`` in cycle ``c`` returns with
 ``krn_rvalid`` in cycle ``c + 3``, and accesses may follow back to back.
 ``sts_busy`` rises within two cycles of ``cmd_start``. After ``cmd_flush`` or
 ``core_rst_n`` falls, every input is accepted from the next cycle on.
+
+The registers at the pins of ``u_part0`` and ``u_part2`` are in ``sce_west``,
+and those of ``u_part1`` and ``u_part3`` in ``sce_east``. The following table
+gives the cycles between each group of pins and the register of the top that
+drives or reads it. They are equal for the four partitions except on the
+``img_`` pins, where the east pair is one cycle behind (plan, section 6).
+
+===================================  ====================================  ======  ======
+Pins                                 Register of the top                   West    East
+===================================  ====================================  ======  ======
+``core_rst_n``                       core reset synchronizer               1       1
+``cmd_*``                            ``sce_seq``                           1       1
+``img_*``                            broadcast register of ``sce_rwt``     0       1
+``krn_valid`` to ``krn_wdata``       window registers of ``sce_cfg``       1       1
+``bist_start``                       start edge of ``sce_bist_ctl``        1       1
+``krn_rvalid``, ``krn_rdata``        ``sce_cfg``                           2       2
+``bist_busy`` to ``bist_fail``       ``sce_bist_ctl``                      2       2
+===================================  ====================================  ======  ======
+
+The partitions therefore leave reset one cycle after the top and start a
+view one cycle after ``sce_seq`` raises ``cmd_start``. Every partition's
+BIST controller starts in the same cycle as the top's. A kernel window read
+returns to ``sce_cfg`` six cycles after ``sce_cfg`` raises ``krn_valid``, and
+the bridge waits for it without a time limit. In scan mode ``core_rst_n``
+bypasses its register, as the top's reset bypasses ``reset_sync``. The
+``sts_`` outputs are registered at the pins and not used by the top.
 
 7 Requests that meet
 ====================

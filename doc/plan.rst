@@ -169,7 +169,10 @@ Unit              Function                                                   Cel
 ``sce_bin``       detector stream intake, 8 x 4 binning, bin buffer writes   7,000
 ``sce_seq``       view and pass sequencer, bank ownership, view interlocks   1,500
 ``sce_sum``       sum of the partition results, scaling, scatter writes      2,500
-``sce_east``      east column partial sum and east broadcast registers       1,000
+``sce_east``      east column partial sum, east broadcast, registers at the  1,000
+                  pins of ``u_part1`` and ``u_part3``
+``sce_west``      registers at the pins of ``u_part0`` and ``u_part2``,      1,000
+                  return stage of all four partitions
 ``sce_rwt``       mean and primary, table reads, weight, group, broadcast    5,000
 ``sce_ups``       replay intake, bilinear upsampling, subtraction, output    9,000
 ``sce_ecc_enc``   (39,32) Hsiao SEC-DED encoder                              1,000
@@ -354,13 +357,15 @@ group takes 117 cycles and a pass ``ceil(128 / LANES) * 32 * 117`` cycles. A
 partition reads each image row of a window into its window register ahead of
 use and multiplies one coefficient a cycle into every lane.
 
-The image macros have no write mask. The partition reads each destination word
-ahead, merges every arriving sample into it and writes the word after every
-sample, so a sample is in the SRAM one cycle after the partition's input
-register. In the first pass the partition holds each row load until that
-row's initial weights have arrived, and in every pass it holds the center-row
-load until every sample of earlier groups of the pass has been written. The testbench asserts that
-this interlock never stalls once a pass has started.
+The image macros have no write mask. For pass updates the partition reads
+each destination word ahead, merges every arriving sample into it and writes
+the word after every sample, so a sample is in the SRAM one cycle after the
+partition's input register. Initial weights arrive in order and fill a word
+from zero, so they need no read. In the first pass the partition holds each
+row load until that row's initial weights have arrived up to the last column
+it reads, and in every pass it holds the center-row load until every sample
+of earlier groups of the pass has been written. Assertions in the RTL check
+that this interlock never stalls once a pass has started.
 
 The reweighting path is counted in register stages from a partition's result
 register to the image write.
@@ -418,7 +423,11 @@ with plain 12 um channels between them. The west strip, 95 um wide, holds the
 six 2048x39 macros in two rows of three at the west edge, pins facing east,
 and a logic column between them and the partitions with the tables and every
 top unit except the output stage. The east strip, 20 um wide, holds
-``sce_east`` and the output stage.
+``sce_east`` and the output stage. ``sce_west`` is placed in the logic column
+against the pin edges of ``u_part0`` and ``u_part2``, and ``sce_east`` against
+those of ``u_part1`` and ``u_part3``. The top has only 30% of the period
+between a partition pin and the register that drives or captures it, so these
+registers cannot stand farther away.
 
 The partition master has its pins on its west edge and its 25 x 25 um monitor
 corner at its north-west corner. It is placed N at ``u_part0`` (north-west),

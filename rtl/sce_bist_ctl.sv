@@ -34,17 +34,20 @@ module sce_bist_ctl (
   // is seen because its synchronizer may resolve one cycle later than START.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      start_prev      <= 1'b1;
-      start_rise      <= 1'b0;
-      top_bist_start  <= 1'b0;
-      part_bist_start <= '0;
+      start_prev     <= 1'b1;
+      start_rise     <= 1'b0;
+      top_bist_start <= 1'b0;
     end else begin
-      start_prev      <= ctrl_sync[0];
-      start_rise      <= ctrl_sync[0] && !start_prev;
-      top_bist_start  <= start_rise && ctrl_sync[1];
-      part_bist_start <= {4{start_rise}} & ctrl_sync[5:2];
+      start_prev     <= ctrl_sync[0];
+      start_rise     <= ctrl_sync[0] && !start_prev;
+      top_bist_start <= start_rise && ctrl_sync[1];
     end
   end
+
+  // The partition starts leave unregistered. sce_west and sce_east register
+  // them beside the partition pins, so every controller starts in the same
+  // cycle as the top one.
+  assign part_bist_start = {4{start_rise}} & ctrl_sync[5:2];
 
   // status
   assign bist_active = top_bist_busy || (part_bist_busy != '0);

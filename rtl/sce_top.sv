@@ -122,7 +122,7 @@ module sce_top (
   logic [9:0]  cfg_krn_addr;
   logic [31:0] cfg_krn_wdata;
   logic [3:0]  cfg_krn_rvalid;
-  logic [31:0] cfg_krn_rdata [4];
+  logic [127:0] cfg_krn_rdata;
 
   sce_ahb u_ahb (
     .clk           (fab_clk),
@@ -190,10 +190,10 @@ module sce_top (
     .krn_addr     (cfg_krn_addr),
     .krn_wdata    (cfg_krn_wdata),
     .krn_rvalid   (cfg_krn_rvalid),
-    .krn_rdata0   (cfg_krn_rdata[0]),
-    .krn_rdata1   (cfg_krn_rdata[1]),
-    .krn_rdata2   (cfg_krn_rdata[2]),
-    .krn_rdata3   (cfg_krn_rdata[3])
+    .krn_rdata0   (cfg_krn_rdata[31:0]),
+    .krn_rdata1   (cfg_krn_rdata[63:32]),
+    .krn_rdata2   (cfg_krn_rdata[95:64]),
+    .krn_rdata3   (cfg_krn_rdata[127:96])
   );
 
   // ---------------------------------------------------------------------------
@@ -484,24 +484,6 @@ module sce_top (
     .img_group     (img_group)
   );
 
-  sce_east u_east (
-    .clk         (core_clk),
-    .rst_n       (flow_rst_n),
-    .res_data1   (res_data[1]),
-    .res_data3   (res_data[3]),
-    .east_sum    (east_sum),
-    .img_valid   (img_valid),
-    .img_init    (img_init),
-    .img_index   (img_index),
-    .img_weight  (img_weight),
-    .img_group   (img_group),
-    .east_valid  (east_valid),
-    .east_init   (east_init),
-    .east_index  (east_index),
-    .east_weight (east_weight),
-    .east_group  (east_group)
-  );
-
   sce_ups u_ups (
     .clk          (core_clk),
     .rst_n        (flow_rst_n),
@@ -651,39 +633,159 @@ module sce_top (
   );
 
   // ---------------------------------------------------------------------------
-  // Partitions
+  // Partition boundary
   // ---------------------------------------------------------------------------
 
-  // Every partition input comes from a register and every output goes into
-  // one. The east pair takes the broadcast from the east strip, one cycle
-  // after the west pair. The BIST start pulses are registers of sce_bist_ctl
-  // already, so the partitions start with the top controller.
-  logic [3:0]  krn_valid_q;
-  logic        krn_write_q;
-  logic [9:0]  krn_addr_q;
-  logic [31:0] krn_wdata_q;
+  // Every partition pin but scan and the static ones is driven or captured by
+  // a register beside it. sce_west holds those of u_part0 and u_part2 apart
+  // from img_ and res_, which sce_rwt and sce_sum hold, and sce_east holds
+  // all of u_part1 and u_part3. Index 0 of a pair is the north partition.
+  logic        west_rst_n;
+  logic        west_cmd_start;
+  logic [3:0]  west_cmd_kset;
+  logic [2:0]  west_cmd_passes;
+  logic        west_cmd_flush;
+  logic [1:0]  west_krn_valid;
+  logic        west_krn_write;
+  logic [9:0]  west_krn_addr;
+  logic [31:0] west_krn_wdata;
+  logic [1:0]  west_bist_start;
 
-  always_ff @(posedge core_clk)
-    if (!core_rst_sync_n)
-      krn_valid_q <= '0;
-    else
-      krn_valid_q <= cfg_krn_valid;
+  logic        east_rst_n;
+  logic        east_cmd_start;
+  logic [3:0]  east_cmd_kset;
+  logic [2:0]  east_cmd_passes;
+  logic        east_cmd_flush;
+  logic [1:0]  east_krn_valid;
+  logic        east_krn_write;
+  logic [9:0]  east_krn_addr;
+  logic [31:0] east_krn_wdata;
+  logic [1:0]  east_bist_start;
 
-  always_ff @(posedge core_clk) begin
-    krn_write_q <= cfg_krn_write;
-    krn_addr_q  <= cfg_krn_addr;
-    krn_wdata_q <= cfg_krn_wdata;
-  end
+  logic [1:0]  east_krn_rvalid;
+  logic [63:0] east_krn_rdata;
+  logic [1:0]  east_bist_busy;
+  logic [1:0]  east_bist_done;
+  logic [9:0]  east_bist_fail;
 
   logic        part_krn_rvalid [4];
   logic [31:0] part_krn_rdata  [4];
+  logic        part_sts_busy   [4];
+  logic        part_sts_stall  [4];
+  logic        part_bist_busy_pin [4];
+  logic        part_bist_done_pin [4];
+  logic [4:0]  part_bist_fail_pin [4];
+
+  // The partitions' status is registered at the pins and not used further.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic        part_busy       [4];
-  logic        part_stall      [4];
+  logic [1:0]  west_sts_busy;
+  logic [1:0]  west_sts_stall;
+  logic [1:0]  east_sts_busy;
+  logic [1:0]  east_sts_stall;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic        part_bist_busy_raw [4];
-  logic        part_bist_done_raw [4];
-  logic [4:0]  part_bist_fail_raw [4];
+
+  sce_west u_west (
+    .clk             (core_clk),
+    .rst_n           (flow_rst_n),
+    .core_rst_sync_n (core_rst_sync_n),
+    .scan_mode       (scan_mode),
+    .cmd_start       (cmd_start),
+    .cmd_kset        (cmd_kset),
+    .cmd_passes      (cmd_passes),
+    .cmd_flush       (cmd_flush),
+    .west_rst_n      (west_rst_n),
+    .west_cmd_start  (west_cmd_start),
+    .west_cmd_kset   (west_cmd_kset),
+    .west_cmd_passes (west_cmd_passes),
+    .west_cmd_flush  (west_cmd_flush),
+    .krn_valid       ({cfg_krn_valid[2], cfg_krn_valid[0]}),
+    .krn_write       (cfg_krn_write),
+    .krn_addr        (cfg_krn_addr),
+    .krn_wdata       (cfg_krn_wdata),
+    .west_krn_valid  (west_krn_valid),
+    .west_krn_write  (west_krn_write),
+    .west_krn_addr   (west_krn_addr),
+    .west_krn_wdata  (west_krn_wdata),
+    .bist_start      ({part_bist_start[2], part_bist_start[0]}),
+    .west_bist_start (west_bist_start),
+    .part_krn_rvalid ({part_krn_rvalid[2], part_krn_rvalid[0]}),
+    .part_krn_rdata  ({part_krn_rdata[2], part_krn_rdata[0]}),
+    .part_bist_busy  ({part_bist_busy_pin[2], part_bist_busy_pin[0]}),
+    .part_bist_done  ({part_bist_done_pin[2], part_bist_done_pin[0]}),
+    .part_bist_fail  ({part_bist_fail_pin[2], part_bist_fail_pin[0]}),
+    .part_sts_busy   ({part_sts_busy[2], part_sts_busy[0]}),
+    .part_sts_stall  ({part_sts_stall[2], part_sts_stall[0]}),
+    .sts_busy        (west_sts_busy),
+    .sts_stall       (west_sts_stall),
+    .east_krn_rvalid (east_krn_rvalid),
+    .east_krn_rdata  (east_krn_rdata),
+    .east_bist_busy  (east_bist_busy),
+    .east_bist_done  (east_bist_done),
+    .east_bist_fail  (east_bist_fail),
+    .krn_rvalid      (cfg_krn_rvalid),
+    .krn_rdata       (cfg_krn_rdata),
+    .bist_busy       (part_bist_busy),
+    .bist_done       (part_bist_done),
+    .bist_fail       (part_bist_fail)
+  );
+
+  sce_east u_east (
+    .clk             (core_clk),
+    .rst_n           (flow_rst_n),
+    .core_rst_sync_n (core_rst_sync_n),
+    .scan_mode       (scan_mode),
+    .res_data1       (res_data[1]),
+    .res_data3       (res_data[3]),
+    .east_sum        (east_sum),
+    .img_valid       (img_valid),
+    .img_init        (img_init),
+    .img_index       (img_index),
+    .img_weight      (img_weight),
+    .img_group       (img_group),
+    .east_valid      (east_valid),
+    .east_init       (east_init),
+    .east_index      (east_index),
+    .east_weight     (east_weight),
+    .east_group      (east_group),
+    .cmd_start       (cmd_start),
+    .cmd_kset        (cmd_kset),
+    .cmd_passes      (cmd_passes),
+    .cmd_flush       (cmd_flush),
+    .east_rst_n      (east_rst_n),
+    .east_cmd_start  (east_cmd_start),
+    .east_cmd_kset   (east_cmd_kset),
+    .east_cmd_passes (east_cmd_passes),
+    .east_cmd_flush  (east_cmd_flush),
+    .krn_valid       ({cfg_krn_valid[3], cfg_krn_valid[1]}),
+    .krn_write       (cfg_krn_write),
+    .krn_addr        (cfg_krn_addr),
+    .krn_wdata       (cfg_krn_wdata),
+    .east_krn_valid  (east_krn_valid),
+    .east_krn_write  (east_krn_write),
+    .east_krn_addr   (east_krn_addr),
+    .east_krn_wdata  (east_krn_wdata),
+    .part_krn_rvalid ({part_krn_rvalid[3], part_krn_rvalid[1]}),
+    .part_krn_rdata  ({part_krn_rdata[3], part_krn_rdata[1]}),
+    .krn_rvalid      (east_krn_rvalid),
+    .krn_rdata       (east_krn_rdata),
+    .bist_start      ({part_bist_start[3], part_bist_start[1]}),
+    .east_bist_start (east_bist_start),
+    .part_bist_busy  ({part_bist_busy_pin[3], part_bist_busy_pin[1]}),
+    .part_bist_done  ({part_bist_done_pin[3], part_bist_done_pin[1]}),
+    .part_bist_fail  ({part_bist_fail_pin[3], part_bist_fail_pin[1]}),
+    .bist_busy       (east_bist_busy),
+    .bist_done       (east_bist_done),
+    .bist_fail       (east_bist_fail),
+    .part_sts_busy   ({part_sts_busy[3], part_sts_busy[1]}),
+    .part_sts_stall  ({part_sts_stall[3], part_sts_stall[1]}),
+    .sts_busy        (east_sts_busy),
+    .sts_stall       (east_sts_stall)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Partitions
+  // ---------------------------------------------------------------------------
+
   logic [15:0] part_scan_in  [4];
   logic [15:0] part_scan_out [4];
 
@@ -695,83 +797,63 @@ module sce_top (
   assign scan_out        = part_scan_out[1];
 
   sce_part u_part0 (
-    .core_clk   (core_clk),        .core_rst_n (core_rst_sync_n), .grp_id     (2'd0),
-    .cmd_start  (cmd_start),       .cmd_kset   (cmd_kset),        .cmd_passes (cmd_passes),
-    .cmd_flush  (cmd_flush),       .sts_busy   (part_busy[0]),    .sts_stall  (part_stall[0]),
-    .img_valid  (img_valid),       .img_init   (img_init),        .img_index  (img_index),
-    .img_weight (img_weight),      .img_group  (img_group),
-    .res_valid  (res_valid[0]),    .res_index  (res_index[0]),    .res_data   (res_data[0]),
-    .krn_valid  (krn_valid_q[0]),  .krn_write  (krn_write_q),     .krn_addr   (krn_addr_q),
-    .krn_wdata  (krn_wdata_q),     .krn_rvalid (part_krn_rvalid[0]), .krn_rdata (part_krn_rdata[0]),
-    .bist_start (part_bist_start[0]), .bist_busy (part_bist_busy_raw[0]),
-    .bist_done  (part_bist_done_raw[0]), .bist_fail (part_bist_fail_raw[0]),
-    .scan_en    (scan_en),         .scan_mode  (scan_mode),
-    .scan_in    (part_scan_in[0]), .scan_out   (part_scan_out[0])
+    .core_clk   (core_clk),           .core_rst_n (west_rst_n),        .grp_id     (2'd0),
+    .cmd_start  (west_cmd_start),     .cmd_kset   (west_cmd_kset),     .cmd_passes (west_cmd_passes),
+    .cmd_flush  (west_cmd_flush),     .sts_busy   (part_sts_busy[0]),  .sts_stall  (part_sts_stall[0]),
+    .img_valid  (img_valid),          .img_init   (img_init),          .img_index  (img_index),
+    .img_weight (img_weight),         .img_group  (img_group),
+    .res_valid  (res_valid[0]),       .res_index  (res_index[0]),      .res_data   (res_data[0]),
+    .krn_valid  (west_krn_valid[0]),  .krn_write  (west_krn_write),    .krn_addr   (west_krn_addr),
+    .krn_wdata  (west_krn_wdata),     .krn_rvalid (part_krn_rvalid[0]), .krn_rdata (part_krn_rdata[0]),
+    .bist_start (west_bist_start[0]), .bist_busy  (part_bist_busy_pin[0]),
+    .bist_done  (part_bist_done_pin[0]), .bist_fail (part_bist_fail_pin[0]),
+    .scan_en    (scan_en),            .scan_mode  (scan_mode),
+    .scan_in    (part_scan_in[0]),    .scan_out   (part_scan_out[0])
   );
 
   sce_part u_part1 (
-    .core_clk   (core_clk),        .core_rst_n (core_rst_sync_n), .grp_id     (2'd1),
-    .cmd_start  (cmd_start),       .cmd_kset   (cmd_kset),        .cmd_passes (cmd_passes),
-    .cmd_flush  (cmd_flush),       .sts_busy   (part_busy[1]),    .sts_stall  (part_stall[1]),
-    .img_valid  (east_valid),      .img_init   (east_init),       .img_index  (east_index),
-    .img_weight (east_weight),     .img_group  (east_group),
-    .res_valid  (res_valid[1]),    .res_index  (res_index[1]),    .res_data   (res_data[1]),
-    .krn_valid  (krn_valid_q[1]),  .krn_write  (krn_write_q),     .krn_addr   (krn_addr_q),
-    .krn_wdata  (krn_wdata_q),     .krn_rvalid (part_krn_rvalid[1]), .krn_rdata (part_krn_rdata[1]),
-    .bist_start (part_bist_start[1]), .bist_busy (part_bist_busy_raw[1]),
-    .bist_done  (part_bist_done_raw[1]), .bist_fail (part_bist_fail_raw[1]),
-    .scan_en    (scan_en),         .scan_mode  (scan_mode),
-    .scan_in    (part_scan_in[1]), .scan_out   (part_scan_out[1])
+    .core_clk   (core_clk),           .core_rst_n (east_rst_n),        .grp_id     (2'd1),
+    .cmd_start  (east_cmd_start),     .cmd_kset   (east_cmd_kset),     .cmd_passes (east_cmd_passes),
+    .cmd_flush  (east_cmd_flush),     .sts_busy   (part_sts_busy[1]),  .sts_stall  (part_sts_stall[1]),
+    .img_valid  (east_valid),         .img_init   (east_init),         .img_index  (east_index),
+    .img_weight (east_weight),        .img_group  (east_group),
+    .res_valid  (res_valid[1]),       .res_index  (res_index[1]),      .res_data   (res_data[1]),
+    .krn_valid  (east_krn_valid[0]),  .krn_write  (east_krn_write),    .krn_addr   (east_krn_addr),
+    .krn_wdata  (east_krn_wdata),     .krn_rvalid (part_krn_rvalid[1]), .krn_rdata (part_krn_rdata[1]),
+    .bist_start (east_bist_start[0]), .bist_busy  (part_bist_busy_pin[1]),
+    .bist_done  (part_bist_done_pin[1]), .bist_fail (part_bist_fail_pin[1]),
+    .scan_en    (scan_en),            .scan_mode  (scan_mode),
+    .scan_in    (part_scan_in[1]),    .scan_out   (part_scan_out[1])
   );
 
   sce_part u_part2 (
-    .core_clk   (core_clk),        .core_rst_n (core_rst_sync_n), .grp_id     (2'd2),
-    .cmd_start  (cmd_start),       .cmd_kset   (cmd_kset),        .cmd_passes (cmd_passes),
-    .cmd_flush  (cmd_flush),       .sts_busy   (part_busy[2]),    .sts_stall  (part_stall[2]),
-    .img_valid  (img_valid),       .img_init   (img_init),        .img_index  (img_index),
-    .img_weight (img_weight),      .img_group  (img_group),
-    .res_valid  (res_valid[2]),    .res_index  (res_index[2]),    .res_data   (res_data[2]),
-    .krn_valid  (krn_valid_q[2]),  .krn_write  (krn_write_q),     .krn_addr   (krn_addr_q),
-    .krn_wdata  (krn_wdata_q),     .krn_rvalid (part_krn_rvalid[2]), .krn_rdata (part_krn_rdata[2]),
-    .bist_start (part_bist_start[2]), .bist_busy (part_bist_busy_raw[2]),
-    .bist_done  (part_bist_done_raw[2]), .bist_fail (part_bist_fail_raw[2]),
-    .scan_en    (scan_en),         .scan_mode  (scan_mode),
-    .scan_in    (part_scan_in[2]), .scan_out   (part_scan_out[2])
+    .core_clk   (core_clk),           .core_rst_n (west_rst_n),        .grp_id     (2'd2),
+    .cmd_start  (west_cmd_start),     .cmd_kset   (west_cmd_kset),     .cmd_passes (west_cmd_passes),
+    .cmd_flush  (west_cmd_flush),     .sts_busy   (part_sts_busy[2]),  .sts_stall  (part_sts_stall[2]),
+    .img_valid  (img_valid),          .img_init   (img_init),          .img_index  (img_index),
+    .img_weight (img_weight),         .img_group  (img_group),
+    .res_valid  (res_valid[2]),       .res_index  (res_index[2]),      .res_data   (res_data[2]),
+    .krn_valid  (west_krn_valid[1]),  .krn_write  (west_krn_write),    .krn_addr   (west_krn_addr),
+    .krn_wdata  (west_krn_wdata),     .krn_rvalid (part_krn_rvalid[2]), .krn_rdata (part_krn_rdata[2]),
+    .bist_start (west_bist_start[1]), .bist_busy  (part_bist_busy_pin[2]),
+    .bist_done  (part_bist_done_pin[2]), .bist_fail (part_bist_fail_pin[2]),
+    .scan_en    (scan_en),            .scan_mode  (scan_mode),
+    .scan_in    (part_scan_in[2]),    .scan_out   (part_scan_out[2])
   );
 
   sce_part u_part3 (
-    .core_clk   (core_clk),        .core_rst_n (core_rst_sync_n), .grp_id     (2'd3),
-    .cmd_start  (cmd_start),       .cmd_kset   (cmd_kset),        .cmd_passes (cmd_passes),
-    .cmd_flush  (cmd_flush),       .sts_busy   (part_busy[3]),    .sts_stall  (part_stall[3]),
-    .img_valid  (east_valid),      .img_init   (east_init),       .img_index  (east_index),
-    .img_weight (east_weight),     .img_group  (east_group),
-    .res_valid  (res_valid[3]),    .res_index  (res_index[3]),    .res_data   (res_data[3]),
-    .krn_valid  (krn_valid_q[3]),  .krn_write  (krn_write_q),     .krn_addr   (krn_addr_q),
-    .krn_wdata  (krn_wdata_q),     .krn_rvalid (part_krn_rvalid[3]), .krn_rdata (part_krn_rdata[3]),
-    .bist_start (part_bist_start[3]), .bist_busy (part_bist_busy_raw[3]),
-    .bist_done  (part_bist_done_raw[3]), .bist_fail (part_bist_fail_raw[3]),
-    .scan_en    (scan_en),         .scan_mode  (scan_mode),
-    .scan_in    (part_scan_in[3]), .scan_out   (part_scan_out[3])
+    .core_clk   (core_clk),           .core_rst_n (east_rst_n),        .grp_id     (2'd3),
+    .cmd_start  (east_cmd_start),     .cmd_kset   (east_cmd_kset),     .cmd_passes (east_cmd_passes),
+    .cmd_flush  (east_cmd_flush),     .sts_busy   (part_sts_busy[3]),  .sts_stall  (part_sts_stall[3]),
+    .img_valid  (east_valid),         .img_init   (east_init),         .img_index  (east_index),
+    .img_weight (east_weight),        .img_group  (east_group),
+    .res_valid  (res_valid[3]),       .res_index  (res_index[3]),      .res_data   (res_data[3]),
+    .krn_valid  (east_krn_valid[1]),  .krn_write  (east_krn_write),    .krn_addr   (east_krn_addr),
+    .krn_wdata  (east_krn_wdata),     .krn_rvalid (part_krn_rvalid[3]), .krn_rdata (part_krn_rdata[3]),
+    .bist_start (east_bist_start[1]), .bist_busy  (part_bist_busy_pin[3]),
+    .bist_done  (part_bist_done_pin[3]), .bist_fail (part_bist_fail_pin[3]),
+    .scan_en    (scan_en),            .scan_mode  (scan_mode),
+    .scan_in    (part_scan_in[3]),    .scan_out   (part_scan_out[3])
   );
-
-  // partition outputs other than results
-  always_ff @(posedge core_clk)
-    if (!core_rst_sync_n) begin
-      cfg_krn_rvalid <= '0;
-      part_bist_busy <= '0;
-      part_bist_done <= '0;
-      part_bist_fail <= '0;
-    end else begin
-      for (int p = 0; p < 4; p++) begin
-        cfg_krn_rvalid[p]          <= part_krn_rvalid[p];
-        part_bist_busy[p]          <= part_bist_busy_raw[p];
-        part_bist_done[p]          <= part_bist_done_raw[p];
-        part_bist_fail[5*p +: 5]   <= part_bist_fail_raw[p];
-      end
-    end
-
-  always_ff @(posedge core_clk)
-    for (int p = 0; p < 4; p++)
-      cfg_krn_rdata[p] <= part_krn_rdata[p];
 
 endmodule

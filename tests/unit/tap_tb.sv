@@ -24,6 +24,7 @@ module tap_tb;
   logic [37:0] bist_status;
   logic        top_bist_start, bist_active;
   logic [3:0]  part_bist_start;
+  logic [3:0]  part_bist_pin = '0;
 
   sce_tap u_tap (.tck, .trst_n, .tms, .tdi, .tdo, .bist_ctrl, .bist_status);
 
@@ -38,13 +39,17 @@ module tap_tb;
     .part_bist_busy(ctl_busy[4:1]), .part_bist_done(ctl_done[4:1]), .part_bist_fail(ctl_fail[27:8])
   );
 
+  // boundary registers of sce_west and sce_east
+  always @(posedge core_clk)
+    part_bist_pin <= rst_n ? part_bist_start : '0;
+
   // Each controller stays busy for a number of cycles of its own and then
   // reports a fixed failure pattern.
   localparam logic [27:0] FAIL_PATTERN = 28'hA5C_3E81;
 
   always @(posedge core_clk) begin
     for (int c = 0; c < 5; c++) begin
-      if ({part_bist_start, top_bist_start}[c]) begin
+      if ({part_bist_pin, top_bist_start}[c]) begin
         ctl_busy[c]  <= 1'b1;
         ctl_done[c]  <= 1'b0;
         ctl_count[c] <= 3000 + 200 * c;
@@ -90,7 +95,7 @@ module tap_tb;
   end
 
   always @(posedge core_clk)
-    if (top_bist_start || part_bist_start != '0) begin
+    if (top_bist_start || part_bist_pin != '0) begin
       if ($realtime - ctrl_change > 5 * 0.675 + 0.01 || $realtime - ctrl_change < 4 * 0.675) begin
         $display("ERROR: start %0.3f ns after Update-DR", $realtime - ctrl_change);
         errors++;
