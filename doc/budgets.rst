@@ -57,9 +57,10 @@ skew between the two clock trees           30
 Both estimates are rounded up to 30% of the period (202.5 ps), which leaves
 the top about one more repeater of margin on inputs and two on outputs. The
 partition then has 452.5 ps from an input pin to its first register, and from
-its last register to an output pin. Its own paths there take a buffer and a
-register (about 114 ps), because every input and output of the partition is
-registered next to its pin.
+its last register to an output pin. In the first synthesized netlist the
+longest of these paths take 295 ps from ``img_init`` into the update buffer
+of the image memory, and 275 ps from a register of the kernel unit to
+``krn_rdata``, so both keep more than 100 ps of slack before layout.
 
 The scan chains cross the boundary through DLLx1 lockup latches of the top,
 which are open while the clock is low. In scan shift (5.0 ns) a chain input
@@ -103,8 +104,8 @@ output drives 4 fF.
      - output
      - 30%
 
-The top must meet the same figures from its side. A top register that
-launches into a partition pin has 202.5 ps less the clock uncertainty to
-reach it, and one that captures from a partition pin must be reached within
-the same time after the pin. The strips keep these registers beside the
-partition edges for that reason.
+The top must meet the same figures from its side. A register of the top
+that launches into a partition pin must reach it within 202.5 ps of the mean
+clock edge, and a partition output must reach the capturing register of the
+top within 202.5 ps, its setup time included. These registers therefore
+stand beside the partition edges, in the strip or channel that the pins face.
