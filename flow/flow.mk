@@ -42,20 +42,22 @@ FORCE:
 # ---------------------------------------------------------------------------
 # Inputs of each level
 # ---------------------------------------------------------------------------
-COMMON_SCRIPTS := $(wildcard $(FLOW_DIR)/common/*.tcl)
+COMMON_SCRIPTS := $(wildcard $(FLOW_DIR)/common/*.tcl $(FLOW_DIR)/../tools/pnr*)
 
 sce_part_NETLIST := $(BUILD)/sce_part/synth/sce_part.v
 sce_part_SDC     := constraints/sce_part.func.sdc
+sce_part_SCAN    := constraints/sce_part.scan.sdc
 sce_part_ENV      =
 
 sce_top_NETLIST  := $(BUILD)/sce_top/synth/sce_top.v
 sce_top_SDC      := constraints/sce_top.func.sdc
+sce_top_SCAN     := constraints/sce_top.scan.sdc
 sce_top_ENV       = PART_VIEWS=$(BUILD)/sce_part/views PART_CHAINS=$(BUILD)/sce_part/scan/chains.txt
 sce_top_VIEWS    := $(BUILD)/sce_part/views/sce_part.lef $(BUILD)/sce_part/views/sce_part_SS.lib
 sce_top_CHAINS   := $(BUILD)/sce_part/scan/chains.txt
 
 level_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
-            NETLIST=$($(1)_NETLIST) SDC=$($(1)_SDC) $($(1)_ENV)
+            NETLIST=$($(1)_NETLIST) SDC=$($(1)_SDC) SCAN_SDC=$($(1)_SCAN) $($(1)_ENV)
 
 # ---------------------------------------------------------------------------
 # Stages
@@ -79,7 +81,7 @@ $(eval $(call layout_stage,$(1),2,pdn,$(call stage_file,$(1),1_floorplan)))
 $(eval $(call layout_stage,$(1),3,scan_swap,$(call stage_file,$(1),2_pdn)))
 $(eval $(call layout_stage,$(1),4,place,$(call stage_file,$(1),3_scan_swap)))
 $(eval $(call layout_stage,$(1),5,scan_stitch,$(call stage_file,$(1),4_place) $($(1)_CHAINS)))
-$(eval $(call layout_stage,$(1),6,detail_place,$(call stage_file,$(1),5_scan_stitch)))
+$(eval $(call layout_stage,$(1),6,detail_place,$(call stage_file,$(1),5_scan_stitch) $($(1)_SCAN)))
 endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
@@ -135,3 +137,11 @@ endef
 
 $(eval $(call floorplan_check,sce_part,part))
 $(eval $(call floorplan_check,sce_top,top))
+
+# ---------------------------------------------------------------------------
+# Gate of the placement reports
+# ---------------------------------------------------------------------------
+.PHONY: flow-gate
+
+flow-gate:
+	@tclsh scripts/flow_gate.tcl $(BUILD) signoff/pending $(LAYOUT_LEVELS)

@@ -419,7 +419,7 @@ if {$level eq "sce_part"} {
     verdict "column gap" [expr {$in_gap == 0}] "$in_gap cells between the columns"
   }
 
-  check_pin_rule "pin side" {*} west $die_y1 [expr {$die_y2 - $corner_size}]
+  check_pin_rule "pin side" {*} west $die_y1 [expr {$die_y1 + $pin_span}]
   check_taps $tap_master $tap_limit $row_min_width
   check_signal_layers [max_layer $signal_layers]
   set layers [supply_layers]
@@ -434,8 +434,13 @@ if {$level eq "sce_part"} {
   }
   verdict "supply pins" [expr {[dict keys $pin_layers] eq {M6}}] "supply pins on [dict keys $pin_layers], M6 wanted"
 } else {
-  set west_width [snap $west_strip $site_width]
-  set east_width [snap $east_strip $site_width]
+  # The floorplan derives the strip widths and leaves them as region edges.
+  if {[catch {
+    set west_width [expr {[lindex [region_box_um west] 2] - $core_x1}]
+    set east_width [expr {$core_x2 - [lindex [region_box_um east] 0]}]
+  } message]} {
+    fail_run $message
+  }
   set channel_x  [snap $channel $site_width]
   set channel_y  [snap $channel [expr {2 * $row_height}]]
 
@@ -456,7 +461,8 @@ if {$level eq "sce_part"} {
     set east_strip_width [expr {$core_x2 - [lindex [dict get $boxes east south] 2]}]
     verdict "channels" [expr {[near $vertical $channel_x $tolerance] && [near $horizontal $channel_y $tolerance]}] \
       [format "vertical %.3f, horizontal %.3f um" $vertical $horizontal]
-    verdict "strips" [expr {[near $west_strip_width $west_width $tolerance] && [near $east_strip_width $east_width $tolerance]}] \
+    verdict "strips" [expr {[near $west_strip_width $west_width $tolerance] && [near $east_strip_width $east_width $tolerance] &&
+                            $east_width >= $east_strip_min - $tolerance}] \
       [format "west %.3f, east %.3f um" $west_strip_width $east_strip_width]
 
     foreach {name orient column row} $partitions {
@@ -509,6 +515,31 @@ if {$level eq "sce_part"} {
   check_pin_rule "pins out_" {out_*} east [expr {$y_middle - $out_pin_window / 2}] [expr {$y_middle + $out_pin_window / 2}]
   check_pin_rule "pins ahb_ tap_ scan_in" {ahb_* tap_* scan_in*} south $die_x1 $west_end
   check_pin_rule "pins scan_out" {scan_out*} south $east_begin $die_x2
+
+  foreach region {column east west} {
+    set db_region [$block findRegion $region]
+    if {$db_region eq "NULL"} { verdict "region $region" 0 "no region"; continue }
+    set patterns [expr {[dict exists $regions $region] ? [dict get $regions $region] : "*"}]
+    set box [region_box_um $region]
+    set members 0
+    set named 0
+    set outside {}
+    foreach group [$db_region getGroups] {
+      foreach inst [$group getInsts] {
+        incr members
+        if {[matches_any [$inst getName] $patterns]} { incr named }
+        if {![covers $box [box_um [$inst getBBox]]]} { lappend outside [$inst getName] }
+      }
+    }
+    verdict "region $region" [expr {$named > 0 && [llength $outside] == 0}] \
+      [format "%d cells, %d of them %s, %d outside %s" $members $named $patterns [llength $outside] [lrange $outside 0 2]]
+  }
+  if {[$block findRegion west] ne "NULL" && [llength $buffers] > 0} {
+    set buffers_end [tcl::mathfunc::max {*}[lmap inst $buffers {lindex [macro_box $inst] 2}]]
+    set column [expr {[lindex [region_box_um west] 0] - $buffers_end}]
+    verdict "logic column" [expr {$column >= $column_min - $tolerance}] \
+      [format "%.3f um between the buffer macros and the west fence" $column]
+  }
 
   check_taps $tap_master $tap_limit $row_min_width
   check_signal_layers [max_layer $signal_layers]

@@ -13,7 +13,7 @@ gds   = "build/sce_part/final/sce_part.gds"
 # Modes
 [[mode]]
 name = "func"
-sdc  = ["constraints/sce_part.func.sdc"]
+sdc  = ["constraints/sce_part.func.sdc", "constraints/sce_part.scan.sdc"]
 
 [[mode]]
 name = "shift"
@@ -21,11 +21,32 @@ sdc  = ["constraints/sce_part.shift.sdc"]
 
 [[mode]]
 name = "capture"
-sdc  = ["constraints/sce_part.capture.sdc"]
+sdc  = ["constraints/sce_part.capture.sdc", "constraints/sce_part.scan.sdc"]
 
 [[mode]]
 name = "bist"
-sdc  = ["constraints/sce_part.bist.sdc"]
+sdc  = ["constraints/sce_part.bist.sdc", "constraints/sce_part.scan.sdc"]
+
+# Pins, each launched or captured by a register of the top
+[[timing.port]]
+name = ["core_rst_n", "grp_id", "cmd_*", "sts_*", "img_*", "res_*", "krn_*", "bist_*"]
+modes = ["func", "shift", "capture", "bist"]
+input_pct = [0, 30]
+output_pct = [0, 30]
+
+# Scan chains, joined through lockup latches of the top
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func", "shift", "capture", "bist"]
+input_pct = [0, 55]
+output_pct = [0, 30]
+
+# Drivers and loads of every pin
+[[timing.port]]
+name = "*"
+modes = ["func", "shift", "capture", "bist"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
 
 # Memories, with the project's own models
 [[macro]]

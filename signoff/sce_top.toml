@@ -14,7 +14,7 @@ gds   = "build/sce_top/final/sce_top.gds"
 # Modes
 [[mode]]
 name = "func"
-sdc  = ["constraints/sce_top.func.sdc"]
+sdc  = ["constraints/sce_top.func.sdc", "constraints/sce_top.scan.sdc"]
 
 [[mode]]
 name = "shift"
@@ -22,11 +22,11 @@ sdc  = ["constraints/sce_top.shift.sdc"]
 
 [[mode]]
 name = "capture"
-sdc  = ["constraints/sce_top.capture.sdc"]
+sdc  = ["constraints/sce_top.capture.sdc", "constraints/sce_top.scan.sdc"]
 
 [[mode]]
 name = "bist"
-sdc  = ["constraints/sce_top.bist.sdc"]
+sdc  = ["constraints/sce_top.bist.sdc", "constraints/sce_top.scan.sdc"]
 
 # Memories, with the project's own models
 [[macro]]
@@ -45,12 +45,12 @@ model = ["tb/macros/fakeram_256x64.sv"]
 name  = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.sv"]
 
-# Hardened partition
+# Hardened partition. Its timing views for each corner are not written yet,
+# so the top is checked without the partition's arcs.
 [[macro]]
 name = "sce_part"
 lef  = "build/sce_part/views/sce_part.lef"
 gds  = "build/sce_part/final/sce_part.gds"
-lib  = { slow = "build/sce_part/views/sce_part_SS.lib", typical = "build/sce_part/views/sce_part_TT.lib", fast = "build/sce_part/views/sce_part_FF.lib" }
 
 # Scan
 [[inserted]]

@@ -10,13 +10,15 @@ module sce_part_tb;
   // Sizes and limits
   // =========================================================================
 
-  localparam int LANES       = 32;
-  localparam int SAMPLES     = 4096;
-  localparam int PASS_CYCLES = (128 + LANES - 1) / LANES * 32 * 117;
-  localparam int GRACE       = 4;
-  localparam int BIST_MAX    = 20500;
-  localparam int SILENCE     = 20000;
-  localparam int MAX_ERR     = 10;
+  localparam int LANES        = 32;
+  localparam int SAMPLES      = 4096;
+  localparam int GROUP_CYCLES = 117;
+  localparam int PASS_CYCLES  = (128 + LANES - 1) / LANES * 32 * GROUP_CYCLES;
+  localparam int GRACE        = 4;
+  localparam int BIST_MIN     = 10 * 256;
+  localparam int BIST_MAX     = 20500;
+  localparam int SILENCE      = 20000;
+  localparam int MAX_ERR      = 10;
 
   // =========================================================================
   // Partition
@@ -206,6 +208,7 @@ module sce_part_tb;
   int           init_gap     = 0;
   int           init_wait    = 0;
   int           init_sent    = 0;
+  int           edge_hold    = 0;
 
   // view start
   logic         start_armed  = 1'b0;
@@ -302,6 +305,7 @@ module sce_part_tb;
         if (init_sent == 0) first_init = cycle;
         init_sent  = init_sent + 1;
         init_wait  = init_gap > 0 ? pick(0, init_gap) : 0;
+        if (s.index[6:0] == 7'd125) init_wait = init_wait + edge_hold;
         img_valid  <= 1'b1;
         img_init   <= 1'b1;
         img_index  <= s.index;
@@ -382,6 +386,16 @@ module sce_part_tb;
     return s;
   endfunction
 
+  // Last initial weight that a first-pass result depends on. The kernel
+  // reaches four rows down and six columns right of the sample.
+  function automatic int last_input(int n);
+    int row;
+    int column;
+    row    = n / 128 + 4 > 31 ? 31 : n / 128 + 4;
+    column = n % 128 + 6 > 127 ? 127 : n % 128 + 6;
+    return 128 * row + column;
+  endfunction
+
   always @(negedge core_clk) begin : monitor
     logic    held;
     logic    quiet;
@@ -436,6 +450,10 @@ module sce_part_tb;
             pass_first[pass]    = cycle;
             pass_first_ns[pass] = $realtime;
           end
+          if (pass == 0 && init_sent <= last_input(n))
+            error($sformatf("pass 1 result %0d left with %0d initial weights sent, before weight %0d",
+                            n, init_sent, last_input(n)));
+
           // passes beyond the case file are checked by index only
           if (pass < model_passes) begin
             if (res_index !== 12'(n) || res_data !== result_mem[res_count][39:0])
@@ -570,11 +588,13 @@ module sce_part_tb;
   endtask
 
   // Holds flush or reset for a number of cycles, at a result count or at a
-  // cycle count after the view's start, whichever is given.
-  task automatic abort_view(bit by_reset, int at_result, int at_cycle, int hold);
+  // cycle count after the view's start, whichever is given, and after a
+  // further delay.
+  task automatic abort_view(bit by_reset, int at_result, int at_cycle, int hold, int delay = 0);
     while (start_armed || (at_result >= 0 && res_count < at_result && view_run) ||
            (at_cycle >= 0 && cycle < start_cycle + at_cycle))
       step();
+    step(delay);
     $display("%s for %0d cycles at cycle %0d, %0d results", by_reset ? "reset" : "flush", hold, cycle, res_count);
     if (by_reset) reset_req = 1'b1;
     else          flush_req = 1'b1;
@@ -609,6 +629,11 @@ module sce_part_tb;
       finish();
     end
     $display("FIGURE bist_cycles %0d", cycle - begin_cycle);
+
+    // March C- makes ten accesses a word and a single-port macro takes one
+    // a cycle, so a shorter run has skipped part of the march.
+    if (cycle - begin_cycle < BIST_MIN)
+      error($sformatf("BIST done after %0d cycles, below %0d", cycle - begin_cycle, BIST_MIN));
     if (bist_busy !== 1'b0) error("bist_busy high with bist_done");
     if (bist_fail !== 5'b00000) error($sformatf("bist_fail %b", bist_fail));
     bist_expect = 1'b0;
@@ -659,6 +684,9 @@ module sce_part_tb;
     int           gap;
     int           at_result;
     int           at_cycle;
+    int           delay;
+    int           groups;
+    int           column;
     bit           by_reset;
     logic [127:0] value;
     logic [127:0] noise;
@@ -771,9 +799,14 @@ module sce_part_tb;
       // Start before any initial weight, weights slower than the pass
       // -------------------------------------------------------------------
       "interlock": begin
-        max_cycles = 200000 + 4 * PASS_CYCLES;
+        max_cycles = 200000 + 5 * PASS_CYCLES;
         stall_ok = 1'b1;
-        begin_view(model_passes > 1 ? 2 : 1, model_kset, 20, 0, 15, 8);
+
+        // The start of the second view comes ahead of its weights, and the
+        // last two weights of every row come late.
+        run_view(1, model_kset, 17);
+        edge_hold = 200;
+        begin_view(model_passes > 1 ? 2 : 1, model_kset, 20, 0, 15, 150);
         finish_view(100000 + 2 * PASS_CYCLES);
         if (!stall_seen) error("sts_stall never rose with the initial weights behind the pass");
       end
@@ -805,10 +838,21 @@ module sce_part_tb;
         by_reset = test == "reset";
         at_result = -1;
         at_cycle  = -1;
+        delay     = 0;
         if (seed % 2 == 1) at_result = pick((model_passes - 1) * SAMPLES, model_passes * SAMPLES - 1);
         else               at_cycle  = pick(50, 2000);
+
+        // The one-cycle flush lands a few cycles ahead of the results of a
+        // group, while they are on their way to the result bank.
+        if (!by_reset && seed % 2 == 1) begin
+          groups = (128 + LANES - 1) / LANES;
+          column = at_result % 128 / LANES;
+          if (at_result % SAMPLES / 128 == 31 && column == groups - 1) column = groups - 2;
+          at_result = at_result / 128 * 128 + column * LANES + 1;
+          delay     = GROUP_CYCLES - pick(4, 7);
+        end
         begin_view(model_passes, model_kset, pick(17, 20));
-        abort_view(by_reset, at_result, at_cycle, by_reset ? pick(16, 24) : (seed % 2 == 1 ? 1 : pick(2, 24)));
+        abort_view(by_reset, at_result, at_cycle, by_reset ? pick(16, 24) : (seed % 2 == 1 ? 1 : pick(2, 24)), delay);
 
         // first access in the first cycle after the release
         if (by_reset || seed % 2 == 1) begin

@@ -1729,8 +1729,12 @@ module sce_top_tb;
     reg_check(R_CTRL, case_ctrl[0] & ~32'h1, '1, "after BIST");
     reg_check(R_STATUS, 32'h0, '1, "after BIST");
     for (int i = 0; i < 512; i += 37) reg_check(W_TABLE + 16'(4 * i), 32'h0, '1, "table after BIST");
-    kernel_read(3, 16 * case_kset[0][0] + 2, kernel);
-    if (kernel !== '0) fail($sformatf("kernel word after BIST reads %h", kernel));
+    for (int p = 0; p < 4; p++) begin
+      kernel_read(p, 16 * case_kset[0][0] + 2 + 3 * p, kernel);
+      if (kernel !== '0) fail($sformatf("partition %0d kernel word after BIST reads %h", p, kernel));
+      kernel_read(p, 37 + 64 * p, kernel);
+      if (kernel !== '0) fail($sformatf("partition %0d kernel word after BIST reads %h", p, kernel));
+    end
     forget_memories();
     tap_ir(IR_BIST_STATUS);
     tap_dr(38, 64'h0, status);

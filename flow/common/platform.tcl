@@ -46,16 +46,21 @@ proc read_kit {macros} {
   foreach macro $macros { read_liberty [lindex $macro 1] }
 }
 
-proc load_timing {sdc} {
-  read_sdc $sdc
+proc load_timing {sdc_files} {
+  foreach sdc $sdc_files { read_sdc $sdc }
   source $::platform_dir/setRC.tcl
   set_dont_use $::dont_use_cells
 }
 
-proc open_stage {stage macros sdc} {
+proc open_stage {stage macros sdc_files} {
   read_kit $macros
   read_db $::build_dir/pnr/$stage.odb
-  load_timing $sdc
+  load_timing $sdc_files
+
+  # Settings of the tool itself, kept apart from the flow
+  if {[info exists ::env(PNR_SETTINGS)] && $::env(PNR_SETTINGS) ne ""} {
+    source $::env(PNR_SETTINGS)
+  }
 }
 
 proc save_stage {stage} {
@@ -87,23 +92,27 @@ proc find_insts_of {pattern} {
   return [lmap name [lsort -dictionary [dict keys $found]] {dict get $found $name}]
 }
 
-# Cell area, macros apart, in um2; flops count with their scan twin's area
+# Area of a master in um2; a flop counts with its scan twin's area
+proc scan_area {master scan_twins} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set name [$master getName]
+  foreach {from to} $scan_twins {
+    if {[regexp $from $name]} {
+      set twin [[ord::get_db] findMaster [regsub $from $name $to]]
+      if {$twin ne "NULL" && $twin ne ""} { set master $twin }
+      break
+    }
+  }
+  return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+# Cell area, macros apart, in um2
 proc std_cell_area {scan_twins} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   set area 0.0
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} { continue }
-    set name [$master getName]
-    foreach {from to} $scan_twins {
-      if {[regexp $from $name]} {
-        set twin [[ord::get_db] findMaster [regsub $from $name $to]]
-        if {$twin ne "NULL" && $twin ne ""} { set master $twin }
-        break
-      }
-    }
-    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set area [expr {$area + [scan_area $master $scan_twins]}]
   }
   return $area
 }
@@ -135,6 +144,37 @@ proc cut_rows_in_box {box} {
       odb::dbRow_create $block ${name}_e $site $start $ry $orient HORIZONTAL $right $step
     }
   }
+}
+
+# Box of a placement region in um, from its first rectangle
+proc region_box_um {name} {
+  set region [[ord::get_db_block] findRegion $name]
+  if {$region eq "NULL"} { error "no region $name" }
+  set box [lindex [$region getBoundaries] 0]
+  return [lmap v [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {dbu_to_um $v}]
+}
+
+# Takes every cell that lies outside its fence out of the fence's group and
+# returns their count. Repair adds its new cells to the group of the net that
+# it splits, so a buffer of a net between two fences can belong to one that
+# lies far away, and legalizing would drag it there.
+proc release_strays {} {
+  set count 0
+  foreach group [[ord::get_db_block] getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} { continue }
+    set fence [lindex [$region getBoundaries] 0]
+    foreach inst [$group getInsts] {
+      set box [$inst getBBox]
+      if {[$box xMin] < [$fence xMin] || [$box xMax] > [$fence xMax] ||
+          [$box yMin] < [$fence yMin] || [$box yMax] > [$fence yMax]} {
+        $group removeInst $inst
+        incr count
+      }
+    }
+  }
+  puts "fences: $count cells outside their fence left its group"
+  return $count
 }
 
 # Routing obstructions over a box on every layer of a list
@@ -197,4 +237,80 @@ proc report_stage {stage} {
   if {[llength [all_clocks]] > 0} {
     puts "\[$stage\] wns [sta::format_time [sta::worst_slack_cmd max] 1] tns [sta::format_time [sta::total_negative_slack_cmd max] 1] ([sta::unit_scaled_suffix time])"
   }
+}
+
+# ---------------------------------------------------------------------------
+# Gate figures
+# ---------------------------------------------------------------------------
+# Written as one "key value" line each, with the offending names after the
+# count, for scripts/flow_gate.tcl.
+proc illegal_macros {} {
+  set block [ord::get_db_block]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set die [$block getDieArea]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+  }
+  set bad {}
+  foreach inst $macros {
+    set box [$inst getBBox]
+    lassign [$inst getOrigin] x y
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED PLACED COVER}} {
+      lappend bad "[$inst getName]:unplaced"
+    } elseif {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] ||
+              [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+      lappend bad "[$inst getName]:outside"
+    } elseif {$grid > 0 && ($x % $grid || $y % $grid)} {
+      lappend bad "[$inst getName]:off-grid"
+    }
+  }
+  foreach first $macros {
+    foreach second $macros {
+      if {[string compare [$first getName] [$second getName]] >= 0} { continue }
+      set a [$first getBBox]
+      set b [$second getBBox]
+      if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+        lappend bad "[$first getName]:overlaps:[$second getName]"
+      }
+    }
+  }
+  return $bad
+}
+
+proc unconnected_supply_pins {} {
+  set open {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} { continue }
+      if {[$iterm getNet] eq "NULL"} {
+        lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $open
+}
+
+proc unconstrained_endpoints {stage} {
+  set file $::build_dir/reports/$stage.unconstrained.txt
+  check_setup -verbose -unconstrained_endpoints > $file
+  set fh [open $file]
+  set text [read $fh]
+  close $fh
+  if {[regexp {(\d+) unconstrained endpoints?} $text -> count]} { return $count }
+  return 0
+}
+
+proc report_gate {stage} {
+  file mkdir $::build_dir/reports
+  set macros   [illegal_macros]
+  set supplies [unconnected_supply_pins]
+  set fh [open $::build_dir/reports/$stage.gate w]
+  puts $fh [format "%-24s %s" stage $stage]
+  puts $fh [format "%-24s %s" setup_wns_ps [sta::format_time [sta::worst_slack_cmd max] 1]]
+  puts $fh [format "%-24s %s" setup_tns_ps [sta::format_time [sta::total_negative_slack_cmd max] 1]]
+  puts $fh [format "%-24s %d" unconstrained_endpoints [unconstrained_endpoints $stage]]
+  puts $fh [format "%-24s %d %s" illegal_macros [llength $macros] [lrange $macros 0 9]]
+  puts $fh [format "%-24s %d %s" unconnected_supply_pins [llength $supplies] [lrange $supplies 0 9]]
+  close $fh
 }

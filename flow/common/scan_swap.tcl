@@ -62,6 +62,7 @@ proc swap_scan_flops {twins exclude scan_enable} {
     }
     set name [$inst getName]
     set dont_touch [$inst isDoNotTouch]
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set new [odb::dbInst_create $block $twin $name]
     dict for {pin net} $nets {
@@ -69,6 +70,7 @@ proc swap_scan_flops {twins exclude scan_enable} {
     }
     [$new findITerm SE] connect $se_net
     if {$dont_touch} { $new setDoNotTouch 1 }
+    if {$group ne "NULL"} { $group addInst $new }
     incr swapped
   }
 

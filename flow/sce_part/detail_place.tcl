@@ -5,7 +5,9 @@
 source $::env(FLOW_DIR)/common/platform.tcl
 source [file dirname [info script]]/settings.tcl
 
-open_stage 5_scan_stitch $macro_views $::env(SDC)
+# The chains are wired now, so the shift paths that the at-speed modes cut
+# are cut here too.
+open_stage 5_scan_stitch $macro_views [list $::env(SDC) $::env(SCAN_SDC)]
 
 # The scan connections load every flop's QN. Setup repair buffers them off
 # the late functional paths before the cells are legalized.
@@ -17,6 +19,9 @@ improve_placement
 optimize_mirroring
 check_placement -verbose
 
+global_connect
+
 estimate_parasitics -placement
 save_stage 6_detail_place
 report_stage 6_detail_place
+report_gate 6_detail_place

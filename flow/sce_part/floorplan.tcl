@@ -94,10 +94,14 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 # ---------------------------------------------------------------------------
 # Pins
 # ---------------------------------------------------------------------------
-set pin_stop [expr {$die_height - $corner_size - 1.0}]
+# The pins keep to the south end of the west edge. In every orientation at
+# the top that end lies along the horizontal channel, so the boundary
+# registers and the nets shared by a north and south pair meet there.
+# The top adds the results of a pair on arrival, so they take the very end.
+set_io_pin_constraint -pin_names [get_ports res_*] -region left:0-$result_pin_span
 place_pins -hor_layers $pin_layer -ver_layers M5 \
   -exclude top:* -exclude right:* -exclude bottom:* \
-  -exclude left:$pin_stop-$die_height
+  -exclude left:$pin_span-$die_height
 
 save_stage 1_floorplan
 report_stage 1_floorplan

@@ -42,4 +42,7 @@ keep_lockups $lockup_master
 write_chains $build_dir/scan/chains.txt $design "[llength $flops] flops in $scan_chains chains" [lsort -integer -index 0 $chains]
 puts "scan stitch: [llength $flops] flops in $scan_chains chains of [llength [lindex $stripes 0]] to [llength [lindex $stripes end]]"
 
+# The lockup latches are new cells and need their supplies.
+global_connect
+
 save_stage 5_scan_stitch

@@ -32,6 +32,8 @@ set row_min_width   14.0
 
 set signal_layers   M2-M6
 set pin_layer       M6
+set pin_span        60.0
+set result_pin_span 12.0
 
 # ---------------------------------------------------------------------------
 # Power grid
@@ -59,6 +61,7 @@ set lockup_master   DLLx1_ASAP7_75t_R
 # Placement
 # ---------------------------------------------------------------------------
 set place_density   0.70
+set output_buffer   BUFx4_ASAP7_75t_R
 
 # ---------------------------------------------------------------------------
 # Checks

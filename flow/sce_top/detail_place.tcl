@@ -5,18 +5,32 @@
 source $::env(FLOW_DIR)/common/platform.tcl
 source [file dirname [info script]]/settings.tcl
 
-open_stage 5_scan_stitch $macro_views $::env(SDC)
+# The chains are wired now, so the shift paths that the at-speed modes cut
+# are cut here too.
+open_stage 5_scan_stitch $macro_views [list $::env(SDC) $::env(SCAN_SDC)]
 
 # The scan connections load every flop's QN. Setup repair buffers them off
 # the late functional paths before the cells are legalized.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+release_strays
+detailed_placement
+
+# Repair buffers the long east-west nets along the straight line, which
+# crosses the partitions, and legalizing moves those buffers up to 200 um
+# away. A second round sees their legal places.
+estimate_parasitics -placement
+repair_timing -setup
+release_strays
 detailed_placement
 improve_placement
 optimize_mirroring
 check_placement -verbose
 
+global_connect
+
 estimate_parasitics -placement
 save_stage 6_detail_place
 report_stage 6_detail_place
+report_gate 6_detail_place

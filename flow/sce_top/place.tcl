@@ -11,6 +11,7 @@ global_placement -timing_driven -density $place_density
 
 estimate_parasitics -placement
 repair_design
+release_strays
 
 save_stage 4_place
 report_stage 4_place

@@ -16,7 +16,7 @@ set block [ord::get_db_block]
 # Flops in the east strip form the east segments and all others the west
 # ones. Each clock domain is striped on its own, the smallest first, so that
 # a segment crosses each domain boundary once.
-set east_line [expr {[dbu_to_um [[$block getDieArea] xMax]] - $core_margin - [snap $east_strip $site_width]}]
+set east_line [lindex [region_box_um east] 0]
 set flops [collect_scan_flops $scan_exclude]
 set west_flops {}
 set east_flops {}
@@ -109,5 +109,8 @@ keep_lockups $lockup_master
 write_chains $build_dir/scan/chains.txt $design \
   "[llength $west_flops] west and [llength $east_flops] east flops in $scan_chains channels; block rows give partition:chain:flops" $chains
 puts "scan stitch: [llength $west_flops] west and [llength $east_flops] east flops in $scan_chains channels"
+
+# The lockup latches are new cells and need their supplies.
+global_connect
 
 save_stage 5_scan_stitch

@@ -15,9 +15,24 @@ set macro_views [list \
 # Floorplan
 # ---------------------------------------------------------------------------
 set core_margin     1.08
-set west_strip      95.0
-set east_strip      20.0
 set channel         12.0
+
+# Strip widths follow from the cells of each strip at this utilization.
+set target_util     0.62
+set column_min      14.0
+set fence_min       5.0
+set east_strip_min  20.0
+
+# Fence bands about the horizontal channel: the partitions' pins lie within
+# 60 um of it on either side.
+set fence_height    120.0
+
+# Fences by the names of the registers, partitions and ports that their
+# cells serve
+set regions {
+  east {u_east.* u_ups.out_* u_part1 u_part3 out_*}
+  west {u_west.* u_rwt.img_* u_sum.west_* u_part0 u_part2}
+}
 
 # Partitions, west to east and south to north, with their orientations
 set partitions {
@@ -45,6 +60,7 @@ set signal_layers   M2-M7
 set side_pin_layer  M6
 set south_pin_layer M5
 set out_pin_window  40.0
+set stream_pin_window 40.0
 
 # ---------------------------------------------------------------------------
 # Power grid

@@ -1,0 +1,25 @@
+# ===========================================================================
+# sce_top.scan.sdc : shift paths cut in the at-speed modes
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Scan chains (core_clk, fab_clk)
+# ---------------------------------------------------------------------------
+
+# scan_en is held low in func, capture and bist, but the SDFH setup arc to SI
+# carries no condition, so every shift path would still be timed at the
+# functional periods, across the fab_clk and core_clk crossing too. They only
+# ever shift in scan shift mode, whose constraints time them.
+set_false_path -to [get_pins */SI]
+
+# The lockup latches lie only on the chains, between two clock domains and at
+# every partition boundary, so their inputs see nothing but shift data.
+set_false_path -to [get_pins scan_lockup_*/D]
+
+# Each lockup latch at a partition edge drives a chain input of the block,
+# whose view carries the same unconditioned setup arc as SI.
+set_false_path -to [get_pins u_part*/scan_in*]
+
+# A chain's last flop reaches scan_out only as shift data, so the port is
+# timed in scan shift mode alone.
+set_false_path -to [get_ports scan_out*]
