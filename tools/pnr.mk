@@ -11,5 +11,8 @@ endif
 PNR_THREADS ?= 4
 PNR_FLAGS   := -exit -no_init -no_splash -threads $(PNR_THREADS)
 
+# Settings of the tool itself, which the stages source once the design is read
+export PNR_SETTINGS := $(TOOLS_DIR)/pnr_settings.tcl
+
 # $(1) log file, $(2) script
 pnr_run = $(PNR) $(PNR_FLAGS) -log $(1) $(2) > /dev/null
