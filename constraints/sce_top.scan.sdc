@@ -9,8 +9,10 @@
 # scan_en is held low in func, capture and bist, but the SDFH setup arc to SI
 # carries no condition, so every shift path would still be timed at the
 # functional periods, across the fab_clk and core_clk crossing too. They only
-# ever shift in scan shift mode, whose constraints time them.
-set_false_path -to [get_pins */SI]
+# ever shift in scan shift mode, whose constraints time them. A chain hop
+# between the clocks keeps a bound of one core period, as every crossing must.
+set_max_delay -ignore_clock_latency 675.0 -to [get_pins */SI]
+set_false_path -hold -to [get_pins */SI]
 
 # The lockup latches lie only on the chains, between two clock domains and at
 # every partition boundary, so their inputs see nothing but shift data.
