@@ -31,7 +31,7 @@ unless another bench is named.
      - high
      - Each destination word is read ahead, every arriving sample is merged
        and the word is written at once (plan, section 6).
-     - Assertions in ``part_ctl`` that the interlock never stalls once a pass
+     - Assertions in the partition RTL that the interlock never stalls once a pass
        has started and that every update is written within 20 cycles of its
        result. Partition regression at 22, 24 and 32 lanes against the model.
    * - R2
@@ -81,7 +81,7 @@ unless another bench is named.
      - Synchronized assertion and release, ready and valid gated by the
        synchronized reset, ERROR for accesses outstanding at or made during
        core reset (plan, section 5.3).
-     - ``resets``: each reset alone in mid-traffic, at minimum length,
+     - ``resets``, ``reset_ahb`` and ``reset_random``: each reset alone in mid-traffic, at minimum length,
        together, at a random time, and in each cycle of an AHB transfer.
 
 2 Second review

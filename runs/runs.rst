@@ -28,7 +28,7 @@ of the runs that decided something follow the table.
      - Area (um2)
    * - r02
      - sce_part
-     - uncommitted
+     - 0d27acf
      - placement
      - +15.2
      - 0.0
@@ -38,7 +38,7 @@ of the runs that decided something follow the table.
      - 8,345
    * - r03
      - sce_part
-     - uncommitted
+     - 0d27acf
      - placement
      - +9.7
      - 0.0
@@ -48,7 +48,7 @@ of the runs that decided something follow the table.
      - 8,031
    * - r04
      - sce_top
-     - uncommitted
+     - 0d27acf
      - global placement (GPL-0301)
      - -
      - -
@@ -58,7 +58,7 @@ of the runs that decided something follow the table.
      - -
    * - r05
      - sce_top
-     - uncommitted
+     - 0d27acf
      - placement
      - -798.7
      - -42.8
@@ -68,7 +68,7 @@ of the runs that decided something follow the table.
      - 9,545
    * - r06
      - sce_part
-     - uncommitted
+     - 0d27acf
      - placement
      - +14.6
      - 0.0
@@ -78,7 +78,7 @@ of the runs that decided something follow the table.
      - 7,999
    * - r07
      - sce_top
-     - uncommitted
+     - 0d27acf
      - placement
      - -883.8
      - -50.8
@@ -88,7 +88,7 @@ of the runs that decided something follow the table.
      - 9,532
    * - r08
      - sce_top
-     - uncommitted
+     - 0d27acf
      - placement
      - -230.5
      - -13.2
@@ -98,7 +98,7 @@ of the runs that decided something follow the table.
      - 9,480
    * - r09
      - sce_top
-     - uncommitted
+     - 0d27acf
      - placement
      - -96.3
      - -9.06
@@ -108,7 +108,7 @@ of the runs that decided something follow the table.
      - 9,531
    * - r10
      - sce_part
-     - uncommitted
+     - 0d27acf
      - placement
      - +10.2
      - 0.0
@@ -118,7 +118,7 @@ of the runs that decided something follow the table.
      - 7,992
    * - r10
      - sce_top
-     - uncommitted
+     - 0d27acf
      - placement
      - -186.2
      - -2.65
@@ -128,7 +128,7 @@ of the runs that decided something follow the table.
      - 9,447
    * - r11
      - sce_top
-     - uncommitted
+     - 0d27acf
      - placement
      - -182.2
      - -4.39
@@ -138,7 +138,7 @@ of the runs that decided something follow the table.
      - 9,456
    * - r12
      - sce_top
-     - uncommitted
+     - 0d27acf
      - placement
      - -75.7
      - -0.60
@@ -148,7 +148,7 @@ of the runs that decided something follow the table.
      - 9,446
    * - r13
      - sce_top
-     - uncommitted
+     - 0d27acf
      - placement
      - -104.9
      - -0.20

@@ -12,7 +12,34 @@ an IEEE 1149.1 TAP.
 
 ## Status
 
-FIGURES_PLACEHOLDER
+The RTL, the reference model, both testbenches and both levels through
+detailed placement are in place at full size (LANES = 32, all 28 SRAMs). The
+design is **not signed off**: clock trees, routing, GDS and the full sign-off
+run have not been made yet. Figures below come from commit `0d27acf` and its
+successors up to `c290aaf`, each from the run named.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| View cycles at three passes | at most 77,000 | 45,658 | top bench `+test=workload` |
+| BIST of 28 macros through the TAP | under 50,000 core cycles | 21,985 (RTL) | top bench `+test=tap` |
+| Partition cells | about 66,000 (ceiling 132,000) | 49,041 synthesized | `synth-part`, runs/r01 |
+| Top cells of its own | about 35,000 (ceiling 70,000) | 48,730 synthesized | `synth-top` |
+| SLVT share | at most 32% | 11.8% partition, 4.0% top | synthesis cell reports |
+| Partition placed WNS at SS, func | -34 ps or better (placement) | +10.2 ps | runs/r10 |
+| Top placed WNS at SS, func | -34 ps or better (placement) | -104.9 ps (open) | runs/r13 |
+| Partition outline | 1.4:1, 62% start | 119.7 x 167.4 um, 62.9% | runs/r10 |
+| Scan chains | 16 a level, within 3% of mean | 542-543 (partition), 879-882 (top) | `check-floorplan` |
+| Lockup latches | at every clock or partition crossing | 96 DLLx1 at the top | `check-floorplan` |
+| Setup/hold sign-off, IR drop, DRC, LVS | pass | not run | - |
+
+What passes: `signoff --only lock,design,bench,mutants` at both levels,
+`signoff --early` on both placed layouts, equivalence of both synthesized
+netlists with their RTL, the four-state reset simulation, the floorplan and
+scan check. What is open stands in `signoff/pending` and in the closing list
+of `runs/runs.rst`: the top's placed setup slack (three endpoints that the raw
+core reset reaches through a scan bypass merged by synthesis), the
+partition's typical and fast timing views, clock trees, routing and every
+layout sign-off check.
 
 ## Layout of the repository
 
@@ -27,6 +54,9 @@ FIGURES_PLACEHOLDER
 | `signoff/` | sign-off configurations, locked limits and the list of open items |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools, with their versions |
+
+The tools are listed with their versions, and the tool of each step, in
+[tools/README.rst](tools/README.rst).
 
 ## Building and testing
 
