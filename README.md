@@ -26,7 +26,7 @@ successors up to `c290aaf`, each from the run named.
 | Top cells of its own | about 35,000 (ceiling 70,000) | 48,730 synthesized | `synth-top` |
 | SLVT share | at most 32% | 11.8% partition, 4.0% top | synthesis cell reports |
 | Partition placed WNS at SS, func | -34 ps or better (placement) | +10.2 ps | runs/r10 |
-| Top placed WNS at SS, func | -34 ps or better (placement) | -104.9 ps (open) | runs/r13 |
+| Top placed WNS at SS, func | -34 ps or better (placement) | -56.5 ps (open) | clean `make ci` build of `c290aaf` (runs/r13: -104.9 ps) |
 | Partition outline | 1.4:1, 62% start | 119.7 x 167.4 um, 62.9% | runs/r10 |
 | Scan chains | 16 a level, within 3% of mean | 542-543 (partition), 879-882 (top) | `check-floorplan` |
 | Lockup latches | at every clock or partition crossing | 96 DLLx1 at the top | `check-floorplan` |
