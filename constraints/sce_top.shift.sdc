@@ -117,12 +117,6 @@ set_input_delay 0.0 -clock tap_tck  [get_ports tap_trst_n]
 set_max_delay -ignore_clock_latency $bound -from $resets
 set_false_path -hold -from $resets
 
-# With scan_mode high the synchronizers are bypassed and core_rst_n and
-# fab_rst_n reach some outputs through gates alone. Such a path gets one core
-# period between the pins, on top of the output's own budget.
-set_max_delay -ignore_clock_latency [expr {$bound + 0.40 * $core_period}] -from $resets -to $stream_out
-set_max_delay -ignore_clock_latency [expr {$bound + 0.50 * $fab_period}]  -from $resets -to $bus_out
-
 # ---------------------------------------------------------------------------
 # Clock crossings
 # ---------------------------------------------------------------------------

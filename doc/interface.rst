@@ -300,8 +300,9 @@ The partitions therefore leave reset one cycle after the top and start a
 view one cycle after ``sce_seq`` raises ``cmd_start``. Every partition's
 BIST controller starts in the same cycle as the top's. A kernel window read
 returns to ``sce_cfg`` six cycles after ``sce_cfg`` raises ``krn_valid``, and
-the bridge waits for it without a time limit. In scan mode ``core_rst_n``
-bypasses its register, as the top's reset bypasses ``reset_sync``. The
+the bridge waits for it without a time limit. Neither the reset register
+nor ``reset_sync`` is bypassed in scan mode: every reset behind them is
+synchronous, so the scan chains load them like other flops. The
 ``sts_`` outputs are registered at the pins and not used by the top.
 
 7 Requests that meet

@@ -1,11 +1,10 @@
 // ===========================================================================
-// reset_sync.sv : synchronous reset synchronizer with scan bypass
+// reset_sync.sv : two-stage reset synchronizer
 // ===========================================================================
 
 module reset_sync (
   input  logic clk,
   input  logic rst_in_n,
-  input  logic scan_mode,
   output logic rst_n
 );
 
@@ -17,9 +16,9 @@ module reset_sync (
     stage2_q <= stage1_q;
   end
 
-  // scan bypass
-  // The reset pin drives the design directly in scan mode, so the tester
-  // controls reset without shifting the synchronizer.
-  assign rst_n = scan_mode ? rst_in_n : stage2_q;
+  // No scan bypass. Every reset behind the synchronizer is synchronous, so in
+  // scan mode the chains load it like any other flop, and the reset pin has
+  // no combinational path into the design in any mode.
+  assign rst_n = stage2_q;
 
 endmodule

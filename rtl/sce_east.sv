@@ -6,7 +6,6 @@ module sce_east (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         core_rst_sync_n,
-  input  logic         scan_mode,
 
   input  logic [39:0]  res_data1,
   input  logic [39:0]  res_data3,
@@ -100,9 +99,7 @@ module sce_east (
   always_ff @(posedge clk)
     rst_q <= core_rst_sync_n;
 
-  // In scan mode the reset pin reaches the partitions directly, as it reaches
-  // the top through reset_sync, so the tester controls both levels alike.
-  assign east_rst_n = scan_mode ? core_rst_sync_n : rst_q;
+  assign east_rst_n = rst_q;
 
   always_ff @(posedge clk)
     if (!rst_n)

@@ -62,14 +62,12 @@ module sce_top (
   reset_sync u_core_rst (
     .clk       (core_clk),
     .rst_in_n  (core_rst_n),
-    .scan_mode (scan_mode),
     .rst_n     (core_rst_sync_n)
   );
 
   reset_sync u_fab_rst (
     .clk       (fab_clk),
     .rst_in_n  (fab_rst_n),
-    .scan_mode (scan_mode),
     .rst_n     (fab_rst_sync_n)
   );
 
@@ -688,7 +686,6 @@ module sce_top (
     .clk             (core_clk),
     .rst_n           (flow_rst_n),
     .core_rst_sync_n (core_rst_sync_n),
-    .scan_mode       (scan_mode),
     .cmd_start       (cmd_start),
     .cmd_kset        (cmd_kset),
     .cmd_passes      (cmd_passes),
@@ -733,7 +730,6 @@ module sce_top (
     .clk             (core_clk),
     .rst_n           (flow_rst_n),
     .core_rst_sync_n (core_rst_sync_n),
-    .scan_mode       (scan_mode),
     .res_data1       (res_data[1]),
     .res_data3       (res_data[3]),
     .east_sum        (east_sum),

@@ -6,7 +6,6 @@ module sce_west (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         core_rst_sync_n,
-  input  logic         scan_mode,
 
   input  logic         cmd_start,
   input  logic [3:0]   cmd_kset,
@@ -65,9 +64,7 @@ module sce_west (
   always_ff @(posedge clk)
     rst_q <= core_rst_sync_n;
 
-  // In scan mode the reset pin reaches the partitions directly, as it reaches
-  // the top through reset_sync, so the tester controls both levels alike.
-  assign west_rst_n = scan_mode ? core_rst_sync_n : rst_q;
+  assign west_rst_n = rst_q;
 
   always_ff @(posedge clk)
     if (!rst_n)
