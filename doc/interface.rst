@@ -216,7 +216,8 @@ A BIST run flushes the datapath as a core reset does, but keeps the
 registers. While it runs, ``det_ready`` and ``rep_ready`` are low,
 ``out_valid`` is low, and the memory windows answer ERROR. After it, the
 streams restart at the first beat of a view, and the tables and kernels hold
-zeros and must be loaded again. BIST ignores ``scan_mode`` and ``scan_en``.
+zeros and must be loaded again. BIST ignores ``scan_en``. It must run with
+``scan_mode`` low, because in scan mode every macro is held disabled.
 
 6 Partition ports
 =================

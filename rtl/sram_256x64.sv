@@ -29,7 +29,9 @@ module sram_256x64 (
   logic [W-1:0]  mem_rdata;
 
   // collar
-  assign mem_ce    = bist_sel ? bist_ce   : ce;
+  // In scan mode the macro is never enabled, so that shift and capture,
+  // which load the control registers at random, leave its contents alone.
+  assign mem_ce    = !scan_mode && (bist_sel ? bist_ce : ce);
   assign mem_we    = bist_sel ? bist_we   : we;
   assign mem_addr  = bist_sel ? bist_addr : addr;
   assign mem_wdata = bist_sel ? {W{bist_data}} : wdata;
