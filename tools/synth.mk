@@ -21,7 +21,7 @@ TOP_SOURCES  := $(call design_files,sce_top)
 # it the top takes the partition as a black box without timing.
 PART_LIB ?=
 
-.PHONY: synth synth-part synth-top synth-lanes eqcheck eqcheck-part eqcheck-top early-part early-top
+.PHONY: synth synth-part synth-top synth-lanes eqcheck eqcheck-part eqcheck-top eqcheck-final eqcheck-final-part eqcheck-final-top early-part early-top
 
 synth: synth-part synth-top
 synth-part: $(BUILD)/sce_part/synth/sce_part.v
@@ -72,12 +72,13 @@ synth_comma := ,
 synth_space := $(subst ,, )
 quoted_list = [$(subst $(synth_space),$(synth_comma)$(synth_space),$(foreach word,$(1),'$(word)'))]
 
-# $(1) level, $(2) top, $(3) further words of the reference, $(4) sources,
-# $(5) clocks, $(6) further keys of the job
+# $(1) job name, $(2) top, $(3) further words of the reference, $(4) sources,
+# $(5) clocks, $(6) further keys of the job, $(7) netlist, $(8) job folder.
+# The synthesis hints serve the layout's netlist too, where names still match.
 define eqcheck_job
-eqcheck-$(1): JOB = $(REAL_BUILD)/$(2)/eqcheck
+eqcheck-$(1): JOB = $(REAL_BUILD)/$(2)/$(8)
 eqcheck-$(1): LIBRARIES = $$(shell cat $(BUILD)/$(2)/synth/libraries.txt)
-eqcheck-$(1): $(BUILD)/$(2)/synth/$(2).v
+eqcheck-$(1): $(7) $(BUILD)/$(2)/synth/$(2).v
 	@rm -rf $$(JOB)
 	@mkdir -p $$(JOB)/in
 	@echo "reference: $(2) -> $$(JOB)/in/ref.v"
@@ -87,7 +88,7 @@ eqcheck-$(1): $(BUILD)/$(2)/synth/$(2).v
 	@sed -e '0,/);/ s/,\s*scan_out\b//' -e 's/^\(\s*\)output\(\s.*\bscan_out;\)/\1wire\2/' \
 	    $$< > $$(JOB)/in/net.v
 	@grep -q '^\s*wire\s.*\bscan_out;' $$(JOB)/in/net.v
-	@cp -r $$(<D)/stages $$(JOB)/in/stages
+	@cp -r $(BUILD)/$(2)/synth/stages $$(JOB)/in/stages
 	@{ echo "input_paths:"; \
 	   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	   echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
@@ -109,10 +110,13 @@ eqcheck-$(1): $(BUILD)/$(2)/synth/$(2).v
 	    grep 'Verdict' eqcheck.log || tail -5 eqcheck.log; exit $$$$status
 endef
 
-$(eval $(call eqcheck_job,part,sce_part,,$(PART_SOURCES),core_clk,))
-$(eval $(call eqcheck_job,top,sce_top,--blackbox sce_part,$(TOP_SOURCES),core_clk fab_clk tap_tck,echo "control_rule: off";))
+$(eval $(call eqcheck_job,part,sce_part,,$(PART_SOURCES),core_clk,,$(BUILD)/sce_part/synth/sce_part.v,eqcheck))
+$(eval $(call eqcheck_job,top,sce_top,--blackbox sce_part,$(TOP_SOURCES),core_clk fab_clk tap_tck,echo "control_rule: off";,$(BUILD)/sce_top/synth/sce_top.v,eqcheck))
+$(eval $(call eqcheck_job,final-part,sce_part,,$(PART_SOURCES),core_clk,,$(BUILD)/sce_part/final/sce_part.v,eqcheck_final))
+$(eval $(call eqcheck_job,final-top,sce_top,--blackbox sce_part,$(TOP_SOURCES),core_clk fab_clk tap_tck,echo "control_rule: off";,$(BUILD)/sce_top/final/sce_top.v,eqcheck_final))
 
 eqcheck: eqcheck-part eqcheck-top
+eqcheck-final: eqcheck-final-part eqcheck-final-top
 
 # ---------------------------------------------------------------------------
 # Early sign-off of the constraints on the synthesized netlists
