@@ -20,6 +20,8 @@ module sce_part_xcheck;
 
   string mode;
   bit    keep_going;
+  int    scan_length;
+  bit    stitched;
   real   core_half;
   real   reset_ns;
 
@@ -102,6 +104,7 @@ module sce_part_xcheck;
     if (!$value$plusargs("mode=%s", mode))
       mode = "func";
     keep_going = $test$plusargs("keep_going");
+    stitched   = $value$plusargs("scan_length=%d", scan_length);
 
     // shift runs the core clock at the 200 MHz test clock
     unique case (mode)
@@ -245,6 +248,11 @@ module sce_part_xcheck;
     // reset at its minimum length
     #(reset_ns);
     core_rst_n = 1'b1;
+
+    // In shift a stitched netlist takes scan_in into every register and no
+    // reset acts, so the checks wait until the longest chain holds zeros.
+    if (stitched && mode == "shift")
+      cycles(scan_length);
     checking   = 1'b1;
     $display("XCHECK sce_part %s: reset %.3f ns, checks from %t", mode, reset_ns, $realtime);
 
@@ -252,65 +260,69 @@ module sce_part_xcheck;
     @(negedge core_clk);
     cycles(WINDOW);
 
-    // kernel word 0 written and part 1 read back
-    kernel_access(1'b1, 10'd0, 32'h0001_0002);
-    kernel_access(1'b1, 10'd1, 32'h0003_0004);
-    kernel_access(1'b1, 10'd2, 32'h0005_0006);
-    kernel_access(1'b1, 10'd3, 32'h0007_0008);
-    kernel_access(1'b0, 10'd1, 32'h0);
-    waited = 0;
-    while (krn_rvalid !== 1'b1) begin
-      if (++waited > 8)
-        give_up("no krn_rvalid after a kernel read");
-      cycles(1);
-    end
-    kernel_word = krn_rdata;
-    $display("XCHECK sce_part %s: kernel part 1 reads %h", mode, kernel_word);
-    if (mode == "func" && kernel_word !== 32'h0003_0004)
-      give_up($sformatf("kernel part 1 read %h, written 00030004", kernel_word));
-
-    // rows 0 to 4 of the initial weights, the start of a one-pass view, and
-    // the rest of the rows while the view runs
-    init_limit = PRIMED_ROWS * ROW_SAMPLES;
-    wait (init_next == init_limit);
-    cycles(2);
-    cmd_start  = 1'b1;
-    init_limit = VIEW_ROWS * ROW_SAMPLES;
-    cycles(1);
-    cmd_start  = 1'b0;
-
-    results = 0;
-    repeat (WINDOW) begin
-      cycles(1);
-      results += int'(res_valid === 1'b1);
-    end
-    if (sts_busy !== 1'b1)
-      give_up("sts_busy low after cmd_start");
-    $display("XCHECK sce_part %s: view under way, %0d results", mode, results);
-
-    // BIST run, with the rest of the partition flushed as the top does
-    if (mode == "bist") begin
-      cmd_flush  = 1'b1;
-      init_limit = init_next;
-      bist_start = 1'b1;
-      cycles(1);
-      bist_start = 1'b0;
+    // A stitched netlist only moves its chains in shift, so no handshake
+    // can complete there.
+    if (!(stitched && mode == "shift")) begin
+      // kernel word 0 written and part 1 read back
+      kernel_access(1'b1, 10'd0, 32'h0001_0002);
+      kernel_access(1'b1, 10'd1, 32'h0003_0004);
+      kernel_access(1'b1, 10'd2, 32'h0005_0006);
+      kernel_access(1'b1, 10'd3, 32'h0007_0008);
+      kernel_access(1'b0, 10'd1, 32'h0);
       waited = 0;
-      while (bist_busy !== 1'b1) begin
+      while (krn_rvalid !== 1'b1) begin
         if (++waited > 8)
-          give_up("bist_busy never rose");
+          give_up("no krn_rvalid after a kernel read");
         cycles(1);
       end
-      cycles(WINDOW);
-      $display("XCHECK sce_part %s: BIST under way, busy %b done %b", mode, bist_busy, bist_done);
-    end
+      kernel_word = krn_rdata;
+      $display("XCHECK sce_part %s: kernel part 1 reads %h", mode, kernel_word);
+      if (mode == "func" && kernel_word !== 32'h0003_0004)
+        give_up($sformatf("kernel part 1 read %h, written 00030004", kernel_word));
 
-    // flush back to idle
-    cmd_flush  = 1'b1;
-    init_limit = init_next;
-    cycles(4);
-    cmd_flush = 1'b0;
-    cycles(WINDOW);
+      // rows 0 to 4 of the initial weights, the start of a one-pass view, and
+      // the rest of the rows while the view runs
+      init_limit = PRIMED_ROWS * ROW_SAMPLES;
+      wait (init_next == init_limit);
+      cycles(2);
+      cmd_start  = 1'b1;
+      init_limit = VIEW_ROWS * ROW_SAMPLES;
+      cycles(1);
+      cmd_start  = 1'b0;
+
+      results = 0;
+      repeat (WINDOW) begin
+        cycles(1);
+        results += int'(res_valid === 1'b1);
+      end
+      if (sts_busy !== 1'b1)
+        give_up("sts_busy low after cmd_start");
+      $display("XCHECK sce_part %s: view under way, %0d results", mode, results);
+
+      // BIST run, with the rest of the partition flushed as the top does
+      if (mode == "bist") begin
+        cmd_flush  = 1'b1;
+        init_limit = init_next;
+        bist_start = 1'b1;
+        cycles(1);
+        bist_start = 1'b0;
+        waited = 0;
+        while (bist_busy !== 1'b1) begin
+          if (++waited > 8)
+            give_up("bist_busy never rose");
+          cycles(1);
+        end
+        cycles(WINDOW);
+        $display("XCHECK sce_part %s: BIST under way, busy %b done %b", mode, bist_busy, bist_done);
+      end
+
+      // flush back to idle
+      cmd_flush  = 1'b1;
+      init_limit = init_next;
+      cycles(4);
+      cmd_flush = 1'b0;
+      cycles(WINDOW);
+    end
 
     checking = 1'b0;
     if (failures != 0) begin

@@ -31,6 +31,8 @@ module sce_top_xcheck;
 
   string mode;
   bit    keep_going;
+  int    scan_length;
+  bit    stitched;
   real   core_half;
   real   fab_half;
   real   core_reset_ns;
@@ -137,6 +139,7 @@ module sce_top_xcheck;
     if (!$value$plusargs("mode=%s", mode))
       mode = "func";
     keep_going = $test$plusargs("keep_going");
+    stitched   = $value$plusargs("scan_length=%d", scan_length);
 
     // shift drives core_clk and fab_clk with one in-phase 200 MHz test clock
     unique case (mode)
@@ -192,7 +195,9 @@ module sce_top_xcheck;
   endfunction
 
   // Core and fabric outputs change on rising edges, and TDO changes on the
-  // falling TCK edge, none of which meets a falling core edge.
+  // falling TCK edge, none of which meets a falling core edge. Outside shift
+  // a stitched netlist drives scan_out from the last register of a chain,
+  // which has no reset, so scan_out is checked there in shift only.
   always @(negedge core_clk)
     if (checking) begin
       check(0, "det_ready",     16'(det_ready));
@@ -203,7 +208,8 @@ module sce_top_xcheck;
       check(5, "ahb_hresp",     16'(ahb_hresp));
       check(6, "fab_irq",       16'(fab_irq));
       check(7, "tap_tdo",       16'(tap_tdo));
-      check(8, "scan_out",      scan_out);
+      if (!stitched || mode == "shift")
+        check(8, "scan_out",      scan_out);
     end
 
   // =========================================================================
@@ -322,6 +328,11 @@ module sce_top_xcheck;
       begin #(fab_reset_ns);  fab_rst_n  = 1'b1; end
       begin #(TRST_NS);       tap_trst_n = 1'b1; end
     join
+
+    // In shift a stitched netlist takes scan_in into every register and no
+    // reset acts, so the checks wait until the longest chain holds zeros.
+    if (stitched && mode == "shift")
+      core_cycles(scan_length);
     $asserton;
     checking = 1'b1;
     $display("XCHECK sce_top %s: resets core %.3f fab %.3f trst %.3f ns, checks from %t",
@@ -331,55 +342,59 @@ module sce_top_xcheck;
     // idle
     core_cycles(WINDOW);
 
-    // register traffic
-    ahb_transfer(1'b1, R_CTRL, 32'h0000_0021, rdata, resp);
-    if (resp !== 1'b0)
-      give_up("CTRL write ended with ERROR");
-    ahb_transfer(1'b0, R_ID, 32'h0, rdata, resp);
-    $display("XCHECK sce_top %s: ID reads %h, response %b", mode, rdata, resp);
-    if (mode == "func" && (rdata !== ID_VALUE || resp !== 1'b0))
-      give_up($sformatf("ID read %h response %b", rdata, resp));
+    // A stitched netlist only moves its chains in shift, so no handshake
+    // can complete there.
+    if (!(stitched && mode == "shift")) begin
+      // register traffic
+      ahb_transfer(1'b1, R_CTRL, 32'h0000_0021, rdata, resp);
+      if (resp !== 1'b0)
+        give_up("CTRL write ended with ERROR");
+      ahb_transfer(1'b0, R_ID, 32'h0, rdata, resp);
+      $display("XCHECK sce_top %s: ID reads %h, response %b", mode, rdata, resp);
+      if (mode == "func" && (rdata !== ID_VALUE || resp !== 1'b0))
+        give_up($sformatf("ID read %h response %b", rdata, resp));
 
-    // detector beats
-    @(negedge core_clk);
-    det_valid = 1'b1;
-    det_kset  = 4'd3;
-    det_data  = {8{16'h1000}};
-    beat      = 0;
-    waited    = 0;
-    while (beat < DET_BEATS) begin
-      taken = (det_ready === 1'b1);
+      // detector beats
       @(negedge core_clk);
-      if (taken) begin
-        beat++;
-        det_data = {8{16'(16'h1000 + beat)}};
-      end else if (++waited > WAIT_LIMIT) begin
-        give_up("det_ready never rose");
+      det_valid = 1'b1;
+      det_kset  = 4'd3;
+      det_data  = {8{16'h1000}};
+      beat      = 0;
+      waited    = 0;
+      while (beat < DET_BEATS) begin
+        taken = (det_ready === 1'b1);
+        @(negedge core_clk);
+        if (taken) begin
+          beat++;
+          det_data = {8{16'(16'h1000 + beat)}};
+        end else if (++waited > WAIT_LIMIT) begin
+          give_up("det_ready never rose");
+        end
       end
-    end
-    det_valid = 1'b0;
-    $display("XCHECK sce_top %s: %0d detector beats taken", mode, beat);
+      det_valid = 1'b0;
+      $display("XCHECK sce_top %s: %0d detector beats taken", mode, beat);
 
-    // IDCODE through the TAP
-    @(negedge tap_tck);
-    tap_step(1'b0, 1'b0, tdo_bit);
-    tap_scan(1'b0, 32, '0, captured);
-    $display("XCHECK sce_top %s: IDCODE %h", mode, captured[31:0]);
-    if (mode == "func" && captured[31:0] !== IDCODE)
-      give_up($sformatf("IDCODE read %h", captured[31:0]));
+      // IDCODE through the TAP
+      @(negedge tap_tck);
+      tap_step(1'b0, 1'b0, tdo_bit);
+      tap_scan(1'b0, 32, '0, captured);
+      $display("XCHECK sce_top %s: IDCODE %h", mode, captured[31:0]);
+      if (mode == "func" && captured[31:0] !== IDCODE)
+        give_up($sformatf("IDCODE read %h", captured[31:0]));
 
-    core_cycles(WINDOW);
-
-    // BIST of every level started through the TAP
-    if (mode == "bist") begin
-      tap_scan(1'b1, 4, 38'(IR_BIST_CTRL), captured);
-      tap_scan(1'b0, 6, 38'(BIST_ALL), captured);
       core_cycles(WINDOW);
-      ahb_transfer(1'b0, R_STATUS, 32'h0, rdata, resp);
-      $display("XCHECK sce_top %s: STATUS reads %h", mode, rdata);
-      if (rdata[1] !== 1'b1)
-        give_up("STATUS.BIST low after the start");
-      core_cycles(WINDOW);
+
+      // BIST of every level started through the TAP
+      if (mode == "bist") begin
+        tap_scan(1'b1, 4, 38'(IR_BIST_CTRL), captured);
+        tap_scan(1'b0, 6, 38'(BIST_ALL), captured);
+        core_cycles(WINDOW);
+        ahb_transfer(1'b0, R_STATUS, 32'h0, rdata, resp);
+        $display("XCHECK sce_top %s: STATUS reads %h", mode, rdata);
+        if (rdata[1] !== 1'b1)
+          give_up("STATUS.BIST low after the start");
+        core_cycles(WINDOW);
+      end
     end
 
     checking = 1'b0;
