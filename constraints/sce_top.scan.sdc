@@ -22,6 +22,8 @@ set_false_path -to [get_pins scan_lockup_*/D]
 # whose view carries the same unconditioned setup arc as SI.
 set_false_path -to [get_pins u_part*/scan_in*]
 
-# A chain's last flop reaches scan_out only as shift data, so the port is
-# timed in scan shift mode alone.
+# A chain's last flop reaches scan_out only as shift data, and scan_in
+# reaches only the first element of its chain, so both ports are timed in
+# scan shift mode alone.
 set_false_path -to [get_ports scan_out*]
+set_false_path -from [get_ports scan_in*]

@@ -234,7 +234,8 @@ Instances           Macro              Use                     Word
 
 The SEC-DED code is a (39,32) Hsiao code. A single error is corrected and
 counted, a double error is detected and counted, and the data bits are then
-used as read. In scan mode a wrapper passes its registered inputs to its
+used as read. In scan mode a wrapper holds its macro disabled, so shift and
+capture leave the contents unchanged, and passes its registered inputs to its
 output, so capture never sees an unknown value.
 
 5 Clocks, resets and modes
@@ -417,9 +418,11 @@ start instruction to the status read must take under 50,000 core cycles.
 8 Floorplan
 ===========
 
-The die is about 363 x 342 um from 62% utilization of each region. The
-partitions sit 2 x 2 in the middle, each about 118 x 165 um (1.4:1, portrait),
-with plain 12 um channels between them. The west strip, 95 um wide, holds the
+The die is about 389 x 349 um from 62% utilization of each region. The
+partitions sit 2 x 2 in the middle, each about 120 x 167 um (1.4:1, portrait),
+with plain 12 um channels between them, which hold no rows. Some 510 signals
+and the scan enable cross between the strips through the horizontal channel.
+The west strip, about 116 um wide, holds the
 six 2048x39 macros in two rows of three at the west edge, pins facing east,
 and a logic column between them and the partitions with the tables and every
 top unit except the output stage. The east strip, 20 um wide, holds
@@ -436,7 +439,8 @@ FN at ``u_part1`` (north-east), FS at ``u_part2`` (south-west) and S at
 corner lies at an outer corner of the array. Inside, the five macros stand in
 two columns against the west edge below the monitor corner: ``u_krn`` and
 ``u_img0`` at the edge, ``u_img1..3`` beside them, pins east, with a
-cell-free gap of about 4 um between the columns. The lanes stand in window
+cell-free gap of about 4 um between the columns and 0.48 um between stacked
+macros. The lanes stand in window
 order along the window register.
 
 The input streams enter the west edge, ``det_`` in the north half and ``rep_``

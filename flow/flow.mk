@@ -13,15 +13,18 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 OPENROAD     ?= openroad
 
 LAYOUT_LEVELS := sce_part sce_top
-LAYOUT_STAGES := floorplan pdn scan_swap place scan_stitch detail_place
 stage_file     = $(BUILD)/$(1)/pnr/$(2).odb
-stage_id       = $(word $(1),1_floorplan 2_pdn 3_scan_swap 4_place 5_scan_stitch 6_detail_place)
+stage_id       = $(word $(1),1_floorplan 2_pdn 3_scan_swap 4_place 5_scan_stitch 6_detail_place \
+                            7_cts 8_global_route 9_detail_route 10_finish)
 
 .PHONY: layout layout-part layout-top check-floorplan check-floorplan-part check-floorplan-top FORCE
 
 layout: layout-part layout-top
-layout-part: $(BUILD)/sce_part/views/sce_part.lef $(foreach stage,2_pdn 6_detail_place,$(BUILD)/sce_part/images/$(stage).png)
-layout-top: $(foreach stage,2_pdn 6_detail_place,$(BUILD)/sce_top/images/$(stage).png)
+layout-part: $(BUILD)/sce_part/final/sce_part.gds $(foreach corner,SS TT FF,$(BUILD)/sce_part/views/sce_part_$(corner).lib) \
+             $(foreach stage,2_pdn 6_detail_place 10_finish,$(BUILD)/sce_part/images/$(stage).png)
+layout-top: $(BUILD)/sce_top/final/sce_top.gds $(foreach stage,2_pdn 6_detail_place 10_finish,$(BUILD)/sce_top/images/$(stage).png)
+placed-part: $(BUILD)/sce_part/pnr/6_detail_place.def
+placed-top: $(BUILD)/sce_top/pnr/6_detail_place.def
 check-floorplan: check-floorplan-part check-floorplan-top
 
 # ---------------------------------------------------------------------------
@@ -42,66 +45,81 @@ FORCE:
 # ---------------------------------------------------------------------------
 # Inputs of each level
 # ---------------------------------------------------------------------------
-COMMON_SCRIPTS := $(wildcard $(FLOW_DIR)/common/*.tcl $(FLOW_DIR)/../tools/pnr*)
+COMMON_SCRIPTS := $(addprefix $(FLOW_DIR)/common/,platform.tcl scan_swap.tcl scan_stitch.tcl) $(wildcard $(FLOW_DIR)/../tools/pnr*)
 
 sce_part_NETLIST := $(BUILD)/sce_part/synth/sce_part.v
 sce_part_SDC     := constraints/sce_part.func.sdc
 sce_part_SCAN    := constraints/sce_part.scan.sdc
+sce_part_SHIFT   := constraints/sce_part.shift.sdc
 sce_part_ENV      =
 
 sce_top_NETLIST  := $(BUILD)/sce_top/synth/sce_top.v
 sce_top_SDC      := constraints/sce_top.func.sdc
 sce_top_SCAN     := constraints/sce_top.scan.sdc
+sce_top_SHIFT    := constraints/sce_top.shift.sdc
 sce_top_ENV       = PART_VIEWS=$(BUILD)/sce_part/views PART_CHAINS=$(BUILD)/sce_part/scan/chains.txt
-sce_top_VIEWS    := $(BUILD)/sce_part/views/sce_part.lef $(BUILD)/sce_part/views/sce_part_SS.lib
+sce_top_VIEWS    := $(BUILD)/sce_part/views/sce_part.lef $(foreach corner,SS TT FF,$(BUILD)/sce_part/views/sce_part_$(corner).lib)
 sce_top_CHAINS   := $(BUILD)/sce_part/scan/chains.txt
 
 level_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
-            NETLIST=$($(1)_NETLIST) SDC=$($(1)_SDC) SCAN_SDC=$($(1)_SCAN) $($(1)_ENV)
+            NETLIST=$($(1)_NETLIST) SDC=$($(1)_SDC) SCAN_SDC=$($(1)_SCAN) SHIFT_SDC=$($(1)_SHIFT) $($(1)_ENV)
 
 # ---------------------------------------------------------------------------
 # Stages
 # ---------------------------------------------------------------------------
-# $(1) level, $(2) stage number, $(3) script name, $(4) further inputs
+# $(1) level, $(2) stage number, $(3) script below flow/, $(4) further inputs
 define layout_stage
-$(BUILD)/$(1)/pnr/$(call stage_id,$(2)).odb: $(call sums,$(FLOW_DIR)/$(1)/$(3).tcl $(FLOW_DIR)/$(1)/settings.tcl \
+$(BUILD)/$(1)/pnr/$(call stage_id,$(2)).odb: $(call sums,$(FLOW_DIR)/$(3).tcl $(FLOW_DIR)/$(1)/settings.tcl \
     $(COMMON_SCRIPTS) $($(1)_SDC) $($(1)_VIEWS) $(4))
 	@mkdir -p $$(@D) $(BUILD)/$(1)/logs
-	@echo "layout: $(1) $(3)"
+	@echo "layout: $(1) $(notdir $(3))"
 	@start=$$$$(date +%s); \
-	 $(call level_env,$(1)) $$(call pnr_run,$(BUILD)/$(1)/logs/$(call stage_id,$(2)).log,$(FLOW_DIR)/$(1)/$(3).tcl) \
+	 $(call level_env,$(1)) $$(call pnr_run,$(BUILD)/$(1)/logs/$(call stage_id,$(2)).log,$(FLOW_DIR)/$(3).tcl) \
 	   || { tail -20 $(BUILD)/$(1)/logs/$(call stage_id,$(2)).log; exit 1; }; \
-	 echo "layout: $(1) $(3) took $$$$(( $$$$(date +%s) - start )) s"
+	 echo "layout: $(1) $(notdir $(3)) took $$$$(( $$$$(date +%s) - start )) s"
 	@grep -h '^\[$(call stage_id,$(2))\]' $(BUILD)/$(1)/logs/$(call stage_id,$(2)).log || true
 endef
 
 define layout_level
-$(eval $(call layout_stage,$(1),1,floorplan,$($(1)_NETLIST)))
-$(eval $(call layout_stage,$(1),2,pdn,$(call stage_file,$(1),1_floorplan)))
-$(eval $(call layout_stage,$(1),3,scan_swap,$(call stage_file,$(1),2_pdn)))
-$(eval $(call layout_stage,$(1),4,place,$(call stage_file,$(1),3_scan_swap)))
-$(eval $(call layout_stage,$(1),5,scan_stitch,$(call stage_file,$(1),4_place) $($(1)_CHAINS)))
-$(eval $(call layout_stage,$(1),6,detail_place,$(call stage_file,$(1),5_scan_stitch) $($(1)_SCAN)))
+$(eval $(call layout_stage,$(1),1,$(1)/floorplan,$($(1)_NETLIST)))
+$(eval $(call layout_stage,$(1),2,$(1)/pdn,$(call stage_file,$(1),1_floorplan)))
+$(eval $(call layout_stage,$(1),3,$(1)/scan_swap,$(call stage_file,$(1),2_pdn)))
+$(eval $(call layout_stage,$(1),4,$(1)/place,$(call stage_file,$(1),3_scan_swap)))
+$(eval $(call layout_stage,$(1),5,$(1)/scan_stitch,$(call stage_file,$(1),4_place) $($(1)_CHAINS)))
+$(eval $(call layout_stage,$(1),6,$(1)/detail_place,$(call stage_file,$(1),5_scan_stitch) $($(1)_SCAN)))
+$(eval $(call layout_stage,$(1),7,common/cts,$(call stage_file,$(1),6_detail_place) $($(1)_SCAN) $($(1)_SHIFT)))
+$(eval $(call layout_stage,$(1),8,common/global_route,$(call stage_file,$(1),7_cts) $($(1)_SCAN) $($(1)_SHIFT)))
+$(eval $(call layout_stage,$(1),9,common/detail_route,$(call stage_file,$(1),8_global_route) $($(1)_SCAN) $($(1)_SHIFT)))
+$(eval $(call layout_stage,$(1),10,common/finish,$(call stage_file,$(1),9_detail_route) $($(1)_SCAN) $($(1)_SHIFT)))
 endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
 
 # Side outputs of the stages
 $(BUILD)/%/pnr/6_detail_place.def: $(BUILD)/%/pnr/6_detail_place.odb ;
+$(BUILD)/%/pnr/10_finish.def: $(BUILD)/%/pnr/10_finish.odb ;
+$(BUILD)/sce_part/final/sce_part.def $(BUILD)/sce_part/final/sce_part.v: $(BUILD)/sce_part/pnr/10_finish.odb ;
+$(BUILD)/sce_top/final/sce_top.def $(BUILD)/sce_top/final/sce_top.v: $(BUILD)/sce_top/pnr/10_finish.odb ;
 $(BUILD)/%/pnr/2_pdn.def: $(BUILD)/%/pnr/2_pdn.odb ;
 $(BUILD)/%/scan/chains.txt: $(BUILD)/%/pnr/5_scan_stitch.odb ;
 
 # ---------------------------------------------------------------------------
 # Partition views for the top
 # ---------------------------------------------------------------------------
-$(BUILD)/sce_part/views/sce_part.lef: $(call sums,$(FLOW_DIR)/sce_part/views.tcl $(FLOW_DIR)/sce_part/settings.tcl \
-    $(COMMON_SCRIPTS) $(sce_part_SDC) $(call stage_file,sce_part,6_detail_place))
-	@mkdir -p $(@D) $(BUILD)/sce_part/logs
-	@echo "layout: sce_part views"
-	@$(call level_env,sce_part) $(call pnr_run,$(BUILD)/sce_part/logs/views.log,$(FLOW_DIR)/sce_part/views.tcl) \
-	   || { tail -20 $(BUILD)/sce_part/logs/views.log; exit 1; }
+# One session a corner; the LEF comes with the slow view.
+VIEW_CORNERS := SS TT FF
 
-$(BUILD)/sce_part/views/sce_part_SS.lib: $(BUILD)/sce_part/views/sce_part.lef ;
+define partition_view
+$(BUILD)/sce_part/views/sce_part_$(1).lib: $(call sums,$(FLOW_DIR)/sce_part/views.tcl $(FLOW_DIR)/sce_part/settings.tcl \
+    $(COMMON_SCRIPTS) $(sce_part_SDC)) $(call stage_file,sce_part,10_finish)
+	@mkdir -p $$(@D) $(BUILD)/sce_part/logs
+	@echo "layout: sce_part view $(1)"
+	@VIEW_CORNER=$(1) $(call level_env,sce_part) $$(call pnr_run,$(BUILD)/sce_part/logs/views_$(1).log,$(FLOW_DIR)/sce_part/views.tcl) \
+	   || { tail -20 $(BUILD)/sce_part/logs/views_$(1).log; exit 1; }
+endef
+
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call partition_view,$(corner))))
+$(BUILD)/sce_part/views/sce_part.lef: $(BUILD)/sce_part/views/sce_part_SS.lib ;
 
 # ---------------------------------------------------------------------------
 # Pictures
@@ -123,6 +141,24 @@ endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_image,$(level),2_pdn,1)))
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_image,$(level),6_detail_place,0)))
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_image,$(level),10_finish,0)))
+
+# ---------------------------------------------------------------------------
+# GDS
+# ---------------------------------------------------------------------------
+# The kit's SRAMs have no layout and stay empty cells, as their LEF abstracts.
+KLAYOUT_PYTHON ?= python3
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+sce_part_GDS := $(CELL_GDS)
+sce_top_GDS  := $(BUILD)/sce_part/final/sce_part.gds $(CELL_GDS)
+
+define gds_merge
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).def scripts/gds_merge.py $(filter $(BUILD)/%,$($(1)_GDS))
+	@$(KLAYOUT_PYTHON) scripts/gds_merge.py --def $$< --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --out $$@ --top $(1) \
+	  $(addprefix --lef ,$($(1)_LEFS)) $(addprefix --gds ,$($(1)_GDS)) --allow-empty 'fakeram.*'
+endef
+
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call gds_merge,$(level))))
 
 # ---------------------------------------------------------------------------
 # Floorplan and scan checks

@@ -183,7 +183,8 @@ proc check_signal_layers {top_layer} {
     if {$wire eq "NULL"} { continue }
     set decoder [odb::dbWireDecoder]
     $decoder begin $wire
-    while {[set op [$decoder next]] != 7} {
+    # 12 ends the decoding (7 is a technology via, which ended it too early).
+    while {[set op [$decoder next]] != 12} {
       set layer [$decoder getLayer]
       if {$layer ne "NULL" && [$layer getRoutingLevel] > $limit} { lappend high [$net getName]; break }
     }
@@ -368,7 +369,7 @@ set tap_limit 30.0
 
 if {$level eq "sce_part"} {
   set aspect [expr {$die_height / $die_width}]
-  verdict aspect [near $aspect $aspect_ratio 0.05] [format "%.3f x %.3f um, %.3f wanted %.2f" $die_width $die_height $aspect $aspect_ratio]
+  verdict aspect [near $aspect $aspect_ratio [expr {0.03 * $aspect_ratio}]] [format "%.3f x %.3f um, %.3f wanted %.2f" $die_width $die_height $aspect $aspect_ratio]
 
   set corner_box [list $die_x1 [expr {$die_y2 - $corner_size}] [expr {$die_x1 + $corner_size}] $die_y2]
   check_corner "corner" $corner_box $corner_layers

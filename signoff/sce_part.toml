@@ -57,6 +57,12 @@ model = ["tb/macros/fakeram_256x64.sv"]
 name  = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.sv"]
 
+# Netlist structure
+[[allow]]
+what   = "unread_input"
+names  = ["cmd_passes[2]"]
+reason = "a view runs one to four passes, and the last pass index is the low two bits of cmd_passes - 1, which bit 2 does not change"
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0, scan_mode = 0 }

@@ -45,12 +45,13 @@ model = ["tb/macros/fakeram_256x64.sv"]
 name  = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.sv"]
 
-# Hardened partition. Its timing views for each corner are not written yet,
-# so the top is checked without the partition's arcs.
+# Hardened partition, with a timing view of each corner written in a session
+# of its own
 [[macro]]
 name = "sce_part"
 lef  = "build/sce_part/views/sce_part.lef"
 gds  = "build/sce_part/final/sce_part.gds"
+lib  = { slow = "build/sce_part/views/sce_part_SS.lib", typical = "build/sce_part/views/sce_part_TT.lib", fast = "build/sce_part/views/sce_part_FF.lib" }
 
 # Scan
 [[inserted]]

@@ -14,13 +14,21 @@ foreach vt $vt_tags {
   lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 
-set ss_libs {}
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nldm_211120.lib.gz
-                 SEQ_%_SS_nldm_220123.lib SIMPLE_%_SS_nldm_211120.lib.gz} {
-    lappend ss_libs $platform_dir/lib/NLDM/asap7sc7p5t_[string map [list % $vt] $group]
+# Cell Liberty of one corner (SS, TT or FF)
+proc kit_libs {corner} {
+  set libs {}
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO_%_%C_nldm_211120.lib.gz INVBUF_%_%C_nldm_220122.lib.gz OA_%_%C_nldm_211120.lib.gz
+                   SEQ_%_%C_nldm_220123.lib SIMPLE_%_%C_nldm_211120.lib.gz} {
+      lappend libs $::platform_dir/lib/NLDM/asap7sc7p5t_[string map [list %C $corner % $vt] $group]
+    }
   }
+  return $libs
 }
+
+# Corners of the timing sessions. Placement times the slow corner alone; the
+# clock tree and later stages add the fast one for hold.
+set timing_corners {SS}
 
 set site_name    asap7sc7p5t
 set site_width   0.054
@@ -36,20 +44,56 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*}
 set build_dir $::env(BUILD_DIR)
 set level     $::env(LEVEL)
 
+# A macro is {lef lib} with one view for every corner, or {lef {SS lib FF lib ...}}
+proc macro_lib {macro corner} {
+  set views [lindex $macro 1]
+  if {[llength $views] == 1} { return $views }
+  return [dict get $views $corner]
+}
+
 proc read_kit {macros} {
   read_lef $::tech_lef
   foreach lef $::cell_lefs { read_lef $lef }
   foreach macro $macros { read_lef [lindex $macro 0] }
 
   # The first Liberty file sets the units, so the cells' go first.
-  foreach lib $::ss_libs { read_liberty $lib }
-  foreach macro $macros { read_liberty [lindex $macro 1] }
+  if {[llength $::timing_corners] == 1} {
+    set corner [lindex $::timing_corners 0]
+    foreach lib [kit_libs $corner] { read_liberty $lib }
+    foreach macro $macros { read_liberty [macro_lib $macro $corner] }
+    return
+  }
+  define_corners {*}$::timing_corners
+  foreach corner $::timing_corners {
+    foreach lib [kit_libs $corner] { read_liberty -corner $corner $lib }
+    foreach macro $macros { read_liberty -corner $corner [macro_lib $macro $corner] }
+  }
 }
 
 proc load_timing {sdc_files} {
-  foreach sdc $sdc_files { read_sdc $sdc }
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    read_modes $sdc_files
+  } else {
+    foreach sdc $sdc_files { read_sdc -mode func $sdc }
+  }
   source $::platform_dir/setRC.tcl
   set_dont_use $::dont_use_cells
+}
+
+# Behind the tree, shift joins func as a mode of its own at every corner, so
+# that hold repair covers the scan paths, which func cuts.
+proc read_modes {sdc_files} {
+  foreach sdc $sdc_files { read_sdc -mode func $sdc }
+  set_propagated_clock [all_clocks]
+  if {![info exists ::env(SHIFT_SDC)] || [llength $::timing_corners] < 2} { return }
+  read_sdc -mode shift $::env(SHIFT_SDC)
+  foreach corner $::timing_corners {
+    set libs [concat [kit_libs $corner] [lmap macro $::macro_views {macro_lib $macro $corner}]]
+    define_scene shift_$corner -mode shift -liberty $libs
+  }
+  set_mode shift
+  set_propagated_clock [all_clocks]
+  set_mode func
 }
 
 proc open_stage {stage macros sdc_files} {
@@ -177,6 +221,64 @@ proc release_strays {} {
   return $count
 }
 
+# Puts every movable cell that belongs to no group, and stands in a fence or
+# within reach of one, into the group of the nearest fence, and returns their
+# count. The fences are exclusive, so clock, repair and stray buffers that
+# belong to none are otherwise legalized into the channels between the
+# partitions, where their wires back to the strips overflowed global routing.
+# Cells further out serve nets that cross the die and stay in the channels.
+proc adopt_strays {reach} {
+  set reach [expr {round($reach * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set fences {}
+  foreach group [[ord::get_db_block] getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} { continue }
+    set box [lindex [$region getBoundaries] 0]
+    lappend fences [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  if {![llength $fences]} { return 0 }
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getGroup] ne "NULL"} { continue }
+    if {[[$inst getMaster] isBlock] || [$inst isFixed]} { continue }
+    if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} { continue }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set best_distance 0
+    foreach fence $fences {
+      lassign $fence group x1 y1 x2 y2
+      set dx [expr {$x < $x1 ? $x1 - $x : ($x > $x2 ? $x - $x2 : 0)}]
+      set dy [expr {$y < $y1 ? $y1 - $y : ($y > $y2 ? $y - $y2 : 0)}]
+      if {$best eq "" || $dx + $dy < $best_distance} {
+        set best $group
+        set best_distance [expr {$dx + $dy}]
+      }
+    }
+    if {$best_distance > $reach} { continue }
+    $best addInst $inst
+    incr count
+  }
+  puts "fences: $count cells without a group joined the nearest fence"
+  return $count
+}
+
+# Marks the net between each signal port and its buffer dont_touch, so that
+# later repair keeps one buffer at every port, as sign-off asks. Setup repair
+# had taken four of them out again. Clock ports are left to the tree.
+proc keep_port_buffers {clock_ports} {
+  set count 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} { continue }
+    if {[$bterm getName] in $clock_ports} { continue }
+    $net setDoNotTouch 1
+    incr count
+  }
+  puts "ports: $count port nets kept"
+}
+
 # Routing obstructions over a box on every layer of a list
 proc block_routing {box layers} {
   set block [ord::get_db_block]
@@ -185,6 +287,109 @@ proc block_routing {box layers} {
   lassign [lmap v $box {expr {round($v * $dbu)}}] x1 y1 x2 y2
   foreach name $layers {
     odb::dbObstruction_create $block [$tech findLayer $name] $x1 $y1 $x2 $y2
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+# The tree builder gives macros a tree of their own, which clocks them well
+# ahead of the registers that they talk to. Their clock pins are taken off
+# the net before the tree is built, and each is hung afterwards on the
+# nearest leaf net that also clocks registers.
+proc detach_macro_clocks {pattern pin_name} {
+  set detached {}
+  foreach inst [find_insts_of $pattern] {
+    set iterm [$inst findITerm $pin_name]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { continue }
+    lappend detached [list $iterm [$net getName]]
+    $iterm disconnect
+  }
+  puts "clock: [llength $detached] macro clock pins detached"
+  return $detached
+}
+
+# Leaf nets of a clock tree: nets of the clock network that reach the clock
+# pin of a register, as {net x y}, at the driver's location
+proc clock_leaf_nets {} {
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} { continue }
+    set driver ""
+    set clocks_register 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[[$iterm getInst] getMaster] ne "" && [[[$iterm getInst] getMaster] isSequential]} {
+        set clocks_register 1
+      }
+    }
+    if {$driver eq "" || !$clocks_register} { continue }
+    lassign [$driver getAvgXY] found x y
+    if {!$found} { lassign [[$driver getInst] getLocation] x y }
+    lappend leaves [list $net $x $y]
+  }
+  return $leaves
+}
+
+# The driver of a leaf net, as {instance input-net}
+proc leaf_driver {leaf} {
+  foreach iterm [$leaf getITerms] {
+    if {![$iterm isOutputSignal]} { continue }
+    foreach input [[$iterm getInst] getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        return [list [$iterm getInst] [$input getNet]]
+      }
+    }
+  }
+  error "clock: no driver with an input on [$leaf getName]"
+}
+
+# Each macro clock pin gets a leaf of its own: a copy of the nearest leaf's
+# buffer, fed from that leaf's parent net and placed at the pin. On a leaf
+# net itself the macro's load slowed the edge at 64 registers beyond the
+# slew limit, and on the parent net it put the leaves below it late.
+proc attach_macro_clocks {detached} {
+  set block [ord::get_db_block]
+  set leaves [clock_leaf_nets]
+  if {![llength $leaves]} { error "clock: no leaf net of a register tree found" }
+  foreach entry $detached {
+    lassign $entry iterm original
+    lassign [$iterm getAvgXY] found px py
+    if {!$found} { lassign [[$iterm getInst] getLocation] px py }
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+      lassign $leaf net x y
+      # The tree builder names each net after its clock's root net.
+      if {![string match *_$original [$net getName]]} { continue }
+      set distance [expr {abs($x - $px) + abs($y - $py)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best eq "" } { error "clock: no leaf of $original near [[$iterm getInst] getName]" }
+    lassign [leaf_driver $best] driver parent
+    set macro [[$iterm getInst] getName]
+    set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_macro_$macro]
+    set net [odb::dbNet_create $block clknet_macro_$macro]
+    $net setSigType CLOCK
+    set input ""
+    set output ""
+    foreach pin [$buffer getITerms] {
+      if {[$pin isInputSignal]} { set input $pin }
+      if {[$pin isOutputSignal]} { set output $pin }
+    }
+    $input connect $parent
+    $output connect $net
+    $iterm connect $net
+    $buffer setLocation [expr {round($px)}] [expr {round($py)}]
+    $buffer setPlacementStatus PLACED
+    puts [format "clock: %s/%s on its own %s from %s, beside the leaf %s %.1f um away (was %s)" $macro \
+            [[$iterm getMTerm] getName] [[$driver getMaster] getName] [$parent getName] [$best getName] \
+            [dbu_to_um $best_distance] $original]
   }
 }
 
@@ -237,6 +442,44 @@ proc report_stage {stage} {
   if {[llength [all_clocks]] > 0} {
     puts "\[$stage\] wns [sta::format_time [sta::worst_slack_cmd max] 1] tns [sta::format_time [sta::total_negative_slack_cmd max] 1] ([sta::unit_scaled_suffix time])"
   }
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    sta::redirect_file_append_begin $file
+    report_checks -path_delay min -group_path_count 5 -format end
+    report_checks -path_delay min -digits 1
+    sta::redirect_file_end
+    puts "\[$stage\] hold wns [sta::format_time [sta::worst_slack_cmd min] 1] tns [sta::format_time [sta::total_negative_slack_cmd min] 1] ([sta::unit_scaled_suffix time])"
+
+    # Each mode and corner on its own, with its worst paths
+    foreach scene [sta::scenes] {
+      set name [$scene name]
+      sta::redirect_file_append_begin $file
+      puts "\n==== scene $name"
+      report_checks -path_delay max -scenes $name -group_path_count 3 -format end
+      report_checks -path_delay min -scenes $name -group_path_count 3 -format end
+      report_checks -path_delay max -scenes $name -digits 1
+      sta::redirect_file_end
+      puts "\[$stage\] scene $name: setup [scene_worst $name max], hold [scene_worst $name min] (ps)"
+    }
+  }
+}
+
+# Worst slack of one scene, from its endpoint table
+proc scene_worst {scene delay} {
+  with_output_to_variable text {report_checks -path_delay $delay -scenes $scene -format end -group_path_count 1 -digits 1}
+  set worst ""
+  foreach {all slack} [regexp -all -inline {(-?[0-9.]+) \((?:VIOLATED|MET)\)} $text] {
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  return [expr {$worst eq "" ? "none" : $worst}]
+}
+
+proc report_clocks {stage} {
+  set file $::build_dir/reports/$stage.clocks.rpt
+  sta::redirect_file_begin $file
+  report_clock_skew -setup -digits 1
+  report_clock_skew -hold -digits 1
+  report_clock_latency -digits 1
+  sta::redirect_file_end
 }
 
 # ---------------------------------------------------------------------------
@@ -309,6 +552,9 @@ proc report_gate {stage} {
   puts $fh [format "%-24s %s" stage $stage]
   puts $fh [format "%-24s %s" setup_wns_ps [sta::format_time [sta::worst_slack_cmd max] 1]]
   puts $fh [format "%-24s %s" setup_tns_ps [sta::format_time [sta::total_negative_slack_cmd max] 1]]
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    puts $fh [format "%-24s %s" hold_wns_ps [sta::format_time [sta::worst_slack_cmd min] 1]]
+  }
   puts $fh [format "%-24s %d" unconstrained_endpoints [unconstrained_endpoints $stage]]
   puts $fh [format "%-24s %d %s" illegal_macros [llength $macros] [lrange $macros 0 9]]
   puts $fh [format "%-24s %d %s" unconnected_supply_pins [llength $supplies] [lrange $supplies 0 9]]

@@ -28,7 +28,7 @@ set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set macro_width  [expr {[[[lindex $images 0] getMaster] getWidth] / double($dbu)}]
 set image_height [expr {[[[lindex $images 0] getMaster] getHeight] / double($dbu)}]
 set kernel_height [expr {[[[lindex $kernel 0] getMaster] getHeight] / double($dbu)}]
-set column_height [expr {max($kernel_height + $image_height, 3 * $image_height)}]
+set column_height [expr {max($kernel_height + $image_height + $macro_stack_gap, 3 * $image_height + 2 * $macro_stack_gap)}]
 
 # Utilization counts cells, taps and macros over the core, as sign-off does.
 set cell_area  [std_cell_area $scan_twins]
@@ -54,6 +54,8 @@ set_routing_layers -signal $signal_layers
 # ---------------------------------------------------------------------------
 # Pins face east. The columns stand on the south edge, below the corner, and
 # their origins sit on the M4 track grid so that the mirrored pins are on track.
+# Stacked macros keep a small gap: the lowest pin lies 48 nm above the edge,
+# and its wire broke M4 spacing to the obstruction of an abutting macro.
 set x_edge  $core_margin
 set x_inner [expr {ceil(($core_margin + $macro_width + $column_gap) / $site_width - 1e-6) * $site_width}]
 set y_base  [expr {ceil($core_margin / $macro_y_grid - 1e-6) * $macro_y_grid}]
@@ -67,7 +69,7 @@ foreach column $columns {
   foreach inst $insts {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $macro_orient -exact
     $inst setPlacementStatus FIRM
-    set y [expr {$y + [[$inst getMaster] getHeight] / double($dbu)}]
+    set y [expr {$y + [[$inst getMaster] getHeight] / double($dbu) + $macro_stack_gap}]
   }
 }
 

@@ -24,6 +24,7 @@ set kernel_master   fakeram_256x128
 set image_master    fakeram_256x64
 set macro_orient    MY
 set column_gap      4.0
+set macro_stack_gap 0.48
 set macro_halo      2.0
 set macro_y_grid    0.048
 
@@ -41,7 +42,7 @@ set result_pin_span 12.0
 set rail_width      0.018
 set m5_width        0.12
 set m5_spacing      0.072
-set m5_pitch        2.16
+set m5_pitch        1.08
 set m5_offset       0.30
 set m6_width        0.288
 set m6_spacing      0.096
@@ -62,9 +63,35 @@ set lockup_master   DLLx1_ASAP7_75t_R
 # ---------------------------------------------------------------------------
 set place_density   0.70
 set output_buffer   BUFx4_ASAP7_75t_R
+set clock_ports     {core_clk}
+set fence_reach     0.0
 
 # ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
 # Utilization counts cells, taps and macros over the core.
 set util_limits     {core 0.57 0.70}
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+set clock_pin       clk
+set clock_layer     M5
+set clock_max_skew  15.0
+set clock_max_slew  45.0
+
+# Hold inside a partition reads a few ps worse in the flat top than alone.
+set setup_margin    0.0
+set hold_margin     10.0
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+set clock_layers    M4-M6
+
+# Each threshold voltage has its own implant, so its gaps need its own fillers.
+set filler_masters  {}
+foreach vt $vt_tags {
+  lappend filler_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+set physical_cells  [concat $tap_master $filler_masters]

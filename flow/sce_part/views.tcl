@@ -1,14 +1,21 @@
 # ===========================================================================
-# views.tcl : partition abstract and timing model for the top
+# views.tcl : partition abstract and timing view of one corner
 # ===========================================================================
 
 source $::env(FLOW_DIR)/common/platform.tcl
 source [file dirname [info script]]/settings.tcl
 
+# Each corner is written in a session of its own: with several corners
+# loaded, the fast view gets the slow clock-to-output and hides hold misses
+# at the top.
+set corner $::env(VIEW_CORNER)
+set timing_corners [list $corner]
+set clock_tree_built 1
+
 # The model is written from constraints without set_driving_cell, whose cell
 # delay would otherwise enter every arc from the clock port.
 file mkdir $build_dir/views
-set model_sdc $build_dir/views/model.sdc
+set model_sdc $build_dir/views/model_$corner.sdc
 set in  [open $::env(SDC)]
 set out [open $model_sdc w]
 foreach line [split [read $in] \n] {
@@ -17,8 +24,10 @@ foreach line [split [read $in] \n] {
 close $in
 close $out
 
-open_stage 6_detail_place $macro_views $model_sdc
-estimate_parasitics -placement
+open_stage 10_finish $macro_views $model_sdc
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 
-write_abstract_lef -bloat_occupied_layers $build_dir/views/$design.lef
-write_timing_model -library_name ${design}_SS $build_dir/views/${design}_SS.lib
+write_timing_model -library_name ${design}_$corner $build_dir/views/${design}_$corner.lib
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $build_dir/views/$design.lef
+}

@@ -9,12 +9,19 @@ source [file dirname [info script]]/settings.tcl
 # are cut here too.
 open_stage 5_scan_stitch $macro_views [list $::env(SDC) $::env(SCAN_SDC)]
 
+# The chains reach the scan inputs only now, so those get their port
+# buffers here.
+buffer_ports -inputs
+buffer_ports -outputs
+keep_port_buffers $clock_ports
+
 # The scan connections load every flop's QN. Setup repair buffers them off
 # the late functional paths before the cells are legalized.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
 release_strays
+adopt_strays $fence_reach
 detailed_placement
 
 # Repair buffers the long east-west nets along the straight line, which
@@ -23,6 +30,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 release_strays
+adopt_strays $fence_reach
 detailed_placement
 improve_placement
 optimize_mirroring

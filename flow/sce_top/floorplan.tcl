@@ -146,8 +146,15 @@ set corner_boxes {}
 foreach {name orient column row} $partitions {
   set x [dict get $column_x $column]
   set y [dict get $row_y $row]
-  place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
-  [$block findInst $name] setPlacementStatus FIRM
+  # Without -exact the placer moves the block to put its pins on the tracks,
+  # which the mirrored copies otherwise miss.
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient
+  set inst [$block findInst $name]
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  set x [expr {[$box xMin] / double($dbu)}]
+  set y [expr {[$box yMin] / double($dbu)}]
+  puts [format "partition %s %s at %.3f %.3f" $name $orient $x $y]
 
   # The monitor corner lies at the master's north-west corner.
   set flip_x [expr {$orient in {MY R180}}]
@@ -161,6 +168,30 @@ foreach {name orient column row} $partitions {
 foreach box $corner_boxes {
   block_routing $box $corner_layers
 }
+
+# The horizontal channel between the partitions carries every wire between
+# the strips, some 550 with the scan enable's tree. Repair buffers legalized
+# all along it had run it over at the west mouth, and with no rows at all the
+# clock trunk to the east strip went unbuffered. It keeps rows only in a few
+# small islands, each as wide as the shortest row that gets a tap and a few
+# rows high, so that they hold repeaters and little else.
+set channel_x1 [dict get $column_x west]
+set channel_x2 [expr {[dict get $column_x east] + $part_width}]
+set channel_y1 [expr {$array_y + $part_height}]
+set channel_y2 [expr {$channel_y1 + $channel_y}]
+set band_y1 [expr {$channel_y1 + floor(($channel_y - $island_height) / 2 / $row_height) * $row_height}]
+set band_y2 [expr {$band_y1 + $island_height}]
+set cut_from $channel_x1
+foreach share $channel_islands {
+  set centre [expr {$channel_x1 + $share * ($channel_x2 - $channel_x1)}]
+  set island_x1 [expr {$centre - $row_min_width / 2 - $site_width}]
+  set island_x2 [expr {$centre + $row_min_width / 2 + $site_width}]
+  cut_rows_in_box [list $cut_from $channel_y1 $island_x1 $channel_y2]
+  cut_rows_in_box [list $island_x1 $channel_y1 $island_x2 $band_y1]
+  cut_rows_in_box [list $island_x1 $band_y2 $island_x2 $channel_y2]
+  set cut_from $island_x2
+}
+cut_rows_in_box [list $cut_from $channel_y1 $channel_x2 $channel_y2]
 
 # ---------------------------------------------------------------------------
 # West strip macros

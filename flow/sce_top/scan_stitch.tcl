@@ -35,8 +35,11 @@ proc segments {flops count} {
   set result [lrepeat $count {}]
   foreach entry $order {
     set stripes [stripe_order [dict get $domains [lindex $entry 0]] $count]
+    # Each domain's piece ends at a lockup latch or the partition, so no
+    # piece may end on a first synchronizer stage either.
     for {set i 0} {$i < $count} {incr i} {
-      lset result $i [concat [lindex $result $i] [lindex $stripes $i]]
+      set piece [keep_stage1_off_end [lindex $stripes $i] $::sync_stage1]
+      lset result $i [concat [lindex $result $i] $piece]
     }
   }
   return $result

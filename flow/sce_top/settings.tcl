@@ -9,7 +9,10 @@ set part_views $::env(PART_VIEWS)
 set macro_views [list \
   [list $platform_dir/lef/fakeram7_2048x39.lef $platform_dir/lib/NLDM/fakeram7_2048x39.lib] \
   [list $platform_dir/lef/fakeram7_256x32.lef  $platform_dir/lib/NLDM/fakeram7_256x32.lib] \
-  [list $part_views/$partition_master.lef $part_views/${partition_master}_SS.lib]]
+  [list $part_views/$partition_master.lef [dict create \
+     SS $part_views/${partition_master}_SS.lib \
+     TT $part_views/${partition_master}_TT.lib \
+     FF $part_views/${partition_master}_FF.lib]]]
 
 # ---------------------------------------------------------------------------
 # Floorplan
@@ -42,6 +45,10 @@ set partitions {
   u_part3 R180 east south
 }
 set corner_size     25.0
+
+# Row islands in the horizontal channel, as shares of its length
+set channel_islands {0.25 0.4 0.55 0.7 0.85}
+set island_height   11.88
 set corner_layers   {M7}
 
 set buffer_master   fakeram7_2048x39
@@ -104,6 +111,10 @@ set partition_chain_order {u_part0 u_part2 u_part3 u_part1}
 # Placement
 # ---------------------------------------------------------------------------
 set place_density   0.62
+set clock_ports     {core_clk fab_clk tap_tck}
+
+# Cells without a fence within this reach of one join it before legalizing.
+set fence_reach     40.0
 
 # ---------------------------------------------------------------------------
 # Checks
@@ -111,3 +122,30 @@ set place_density   0.62
 # The outline follows from the partitions and strips, so only the cells over
 # the rows left to them are bounded.
 set util_limits     {row 0.0 0.75}
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+# The partitions stay on the tree, which balances the top's registers
+# against the insertion delay of their timing views. The SRAMs join the
+# register tree after it is built.
+set macro_pattern   fakeram7_*
+set clock_pin       clk
+set clock_layer     M5
+set clock_max_skew  25.0
+set clock_max_slew  45.0
+
+set setup_margin    0.0
+set hold_margin     5.0
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+set clock_layers    M4-M7
+
+# Each threshold voltage has its own implant, so its gaps need its own fillers.
+set filler_masters  {}
+foreach vt $vt_tags {
+  lappend filler_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+set physical_cells  [concat $tap_master $filler_masters]
