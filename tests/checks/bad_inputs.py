@@ -1,0 +1,309 @@
+#!/usr/bin/env python3
+# ===========================================================================
+# bad_inputs.py : faulty copies of good layout check inputs
+# ===========================================================================
+
+import argparse
+import json
+import re
+import shutil
+import sys
+from pathlib import Path
+
+KIT_LEF = Path("/opt/orfs/flow/platforms/asap7/lef")
+
+
+# ---------------------------------------------------------------------------
+# DEF editing
+# ---------------------------------------------------------------------------
+class Def:
+    def __init__(self, path):
+        self.lines = Path(path).read_text().split("\n")
+
+    def write(self, path):
+        Path(path).write_text("\n".join(self.lines))
+
+    def section(self, name):
+        start = next(i for i, line in enumerate(self.lines) if line.startswith(name + " "))
+        end = next(i for i in range(start, len(self.lines)) if self.lines[i].startswith("END " + name))
+        return start + 1, end
+
+    def die(self):
+        for line in self.lines:
+            match = re.match(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", line)
+            if match:
+                return [int(value) for value in match.groups()]
+        raise ValueError("no DIEAREA")
+
+    def set_die(self, x2, y2):
+        for i, line in enumerate(self.lines):
+            if line.startswith("DIEAREA"):
+                self.lines[i] = f"DIEAREA ( 0 0 ) ( {x2} {y2} ) ;"
+
+    # Net statements as (first line, last line) pairs
+    def nets(self):
+        start, end = self.section("NETS")
+        first = None
+        for i in range(start, end):
+            if first is None and self.lines[i].lstrip().startswith("- "):
+                first = i
+            if first is not None and self.lines[i].rstrip().endswith(";"):
+                yield first, i
+                first = None
+
+    def net_with(self, text):
+        for first, last in self.nets():
+            if any(text in self.lines[i] for i in range(first, last + 1)):
+                return first, last
+        raise ValueError(f"no net holds {text}")
+
+    # Adds routing to the net that holds a connection
+    def add_route(self, connection, route):
+        first, last = self.net_with(connection)
+        self.lines[last] = re.sub(r"\s*;\s*$", f"\n      + ROUTED {route} ;", self.lines[last])
+
+    # Moves an instance pin from its net to the net of a port
+    def move_pin(self, inst, pin, port):
+        connection = f"( {inst} {pin} )"
+        first, last = self.net_with(connection)
+        for i in range(first, last + 1):
+            self.lines[i] = self.lines[i].replace(connection + " ", "").replace(connection, "")
+        first, _ = self.net_with(f"( PIN {port} )")
+        self.lines[first] = self.lines[first].replace(f"( PIN {port} )", f"( PIN {port} ) {connection}", 1)
+
+
+def lef_macros(path):
+    return set(re.findall(r"^MACRO (\S+)", path.read_text(), re.M))
+
+
+# ---------------------------------------------------------------------------
+# Chain files
+# ---------------------------------------------------------------------------
+def read_chains(path):
+    chains = []
+    for line in Path(path).read_text().split("\n"):
+        if line.startswith("chain "):
+            chains.append([line, []])
+        elif chains and line.strip():
+            chains[-1][1].append(line)
+        elif not chains:
+            chains.append([None, [line]])
+    return chains
+
+
+def write_chains(chains, path):
+    lines = []
+    for header, cells in chains:
+        if header is not None:
+            lines.append(header)
+        lines.extend(cells)
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
+def cell_fields(line):
+    return line.split()
+
+
+# ---------------------------------------------------------------------------
+# Cases
+# ---------------------------------------------------------------------------
+def main():
+    parser = argparse.ArgumentParser(description="Faulty copies of good check inputs")
+    parser.add_argument("--build", default="build")
+    parser.add_argument("--out", default="build/checks/bad")
+    args = parser.parse_args()
+
+    build = Path(args.build)
+    out = Path(args.out)
+    if out.exists():
+        shutil.rmtree(out)
+    out.mkdir(parents=True)
+
+    part_def = build / "sce_part/pnr/6_detail_place.def"
+    part_floorplan = build / "sce_part/pnr/1_floorplan.def"
+    top_def = build / "sce_top/pnr/6_detail_place.def"
+    top_chains = build / "sce_top/scan/chains.txt"
+    placed = build / "checks/placed"
+    report = build / "signoff/early_sce_part/report.json"
+    for path in (part_def, part_floorplan, top_def, top_chains, report, placed / "sce_top/parasitics/SS.spef"):
+        if not path.is_file():
+            sys.exit(f"bad_inputs: no good input at {path}")
+
+    cases = []
+
+    # Each case runs one make target and must end as expected, with the
+    # pattern in its output. The layout checks read the placed levels.
+    targets = {"part": "check-layout", "top": "check-layout", "ir": "ir-sum", "flat": "flat-timing"}
+    placed_layout = dict(CHECK_PART_DEF=part_def, CHECK_TOP_DEF=top_def)
+
+    def case(name, pattern, expect="fail", **variables):
+        target = targets[name.split("_")[0]]
+        if target == "check-layout":
+            variables = {**placed_layout, **variables}
+        if target == "flat-timing":
+            variables = {**variables, "FLAT_OUT": out / name}
+        cases.append((name, target, expect, pattern, " ".join(f"{key}={value}" for key, value in variables.items())))
+
+    # Cell mix: two cells in five become SLVT where the kit has the cell.
+    slvt = lef_macros(KIT_LEF / "asap7sc7p5t_28_SL_1x_220121a.lef")
+    layout = Def(part_def)
+    start, end = layout.section("COMPONENTS")
+    logic = 0
+    for i in range(start, end):
+        match = re.match(r"(\s*- \S+ )(\S+)_ASAP7_75t_(R|L)( .*)", layout.lines[i])
+        if match and not match.group(2).startswith(("TAPCELL", "FILLER", "DECAP")):
+            logic += 1
+            if logic % 5 < 2 and f"{match.group(2)}_ASAP7_75t_SL" in slvt:
+                layout.lines[i] = f"{match.group(1)}{match.group(2)}_ASAP7_75t_SL{match.group(4)}"
+    layout.write(out / "part_slvt.def")
+    case("part_slvt", r"^FAIL  SLVT share", CHECK_PART_DEF=out / "part_slvt.def")
+
+    # Partition corner: a cell moved into it, and a wire across it
+    layout = Def(part_def)
+    x1, y1, x2, y2 = layout.die()
+    start, end = layout.section("COMPONENTS")
+    for i in range(start, end):
+        match = re.match(r"(\s*- \S+ INVx\S+ \+ PLACED \( )\d+ \d+( \) \S+ ;)", layout.lines[i])
+        if match:
+            layout.lines[i] = f"{match.group(1)}{x1 + 10000} {y2 - 12150}{match.group(2)}"
+            break
+    layout.write(out / "part_corner_cell.def")
+    case("part_corner_cell", r"^FAIL  corner cells", CHECK_PART_DEF=out / "part_corner_cell.def")
+
+    layout = Def(part_def)
+    first, _ = next(layout.nets())
+    pin = re.search(r"\( (\S+ \S+) \)", layout.lines[first]).group(1)
+    layout.add_route(f"( {pin} )", f"M3 ( {x1 + 20016} {y2 - 40000} ) ( * {y2 - 5000} ) VIA23 NEW M2 ( {x1 + 20016} {y2 - 5000} ) ( {x1 + 30000} * )")
+    layout.write(out / "part_corner_wire.def")
+    case("part_corner_wire", r"^FAIL  corner wires", CHECK_PART_DEF=out / "part_corner_wire.def")
+
+    # Top: an M7 wire over the corner of u_part1, the north-east partition
+    layout = Def(top_def)
+    component = next(line for line in layout.lines if re.match(r"\s*- u_part1 sce_part ", line))
+    px, py = (int(value) for value in re.search(r"\( (\d+) (\d+) \)", component).groups())
+    lef_size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", (build / "sce_part/views/sce_part.lef").read_text())
+    width, height = (round(float(value) * 1000) for value in lef_size.groups())
+    first, _ = next(layout.nets())
+    pin = re.search(r"\( (\S+ \S+) \)", layout.lines[first]).group(1)
+    layout.add_route(f"( {pin} )", f"M7 ( {px + width - 40000} {py + height - 12000} ) ( {px + width - 5000} * )")
+    layout.write(out / "top_corner_wire.def")
+    case("top_corner_wire", r"^FAIL  u_part1 corner wires", CHECK_TOP_DEF=out / "top_corner_wire.def")
+
+    # Scan: a core_clk flop in the middle of a segment clocked by fab_clk
+    chains = read_chains(top_chains)
+    cells = [cell_fields(line) for line in chains[2][1]]
+    middle = next(i for i in range(1, len(cells) - 1)
+                  if all(cells[j][1] == "flop" and cells[j][3] == "core_clk" for j in (i - 1, i, i + 1)))
+    layout = Def(top_def)
+    layout.move_pin(cells[middle][4], "CLK", "fab_clk")
+    layout.write(out / "top_flop_clock.def")
+    case("top_flop_clock", r"^FAIL  crossings", CHECK_TOP_DEF=out / "top_flop_clock.def")
+
+    # Scan: a lockup latch of a fab_clk to core_clk crossing on the capturing clock
+    latch = next(fields[4] for fields in cells if fields[1] == "lockup" and fields[3] == "fab_clk")
+    layout = Def(top_def)
+    layout.move_pin(latch, "CLK", "core_clk")
+    layout.write(out / "top_lockup_clock.def")
+    case("top_lockup_clock", r"^FAIL  lockup latches", CHECK_TOP_DEF=out / "top_lockup_clock.def")
+
+    # Scan: a flop left out of a chain, with the header kept
+    chains = read_chains(top_chains)
+    chains[4][1] = [line for i, line in enumerate(chains[4][1]) if i != 10]
+    write_chains(chains, out / "top_chain_count.txt")
+    case("top_chain_count", r"^FAIL  chain counts", CHECK_TOP_CHAINS=out / "top_chain_count.txt")
+
+    # Scan: a synchronizer's first stage moved to the end of its clock segment
+    chains = read_chains(top_chains)
+    done = False
+    for header, lines in chains:
+        if header is None:
+            continue
+        cells = [cell_fields(line) for line in lines]
+        for i, fields in enumerate(cells):
+            if fields[1] != "lockup" or i + 1 >= len(cells) or cells[i + 1][3] == fields[3] or cells[i + 1][1] == "block":
+                continue
+            segment = [j for j in range(i) if cells[j][1] == "flop" and cells[j][3] == fields[3]]
+            stage1 = [j for j in segment if "stage1_q" in cells[j][4]]
+            if stage1 and cells[i - 1][1] == "flop" and stage1[0] != i - 1:
+                j = stage1[0]
+                lines[j], lines[i - 1] = (lines[j].replace(cells[j][4], cells[i - 1][4]),
+                                          lines[i - 1].replace(cells[i - 1][4], cells[j][4]))
+                done = True
+                break
+        if done:
+            break
+    if not done:
+        sys.exit("bad_inputs: no synchronizer flop ahead of a clock crossing")
+    write_chains(chains, out / "top_crossing_end.txt")
+    moved = re.escape(cells[j][4])
+    case("top_crossing_end", rf"^FAIL  crossing ends .*{moved}", CHECK_TOP_CHAINS=out / "top_crossing_end.txt")
+
+    # Outline: 3.3% over 1.4:1, which the floorplan check's 0.05 still
+    # allows, and a floorplan 5% wider and taller
+    layout = Def(part_def)
+    x1, y1, x2, y2 = layout.die()
+    layout.set_die(x2, round(x2 * 1.4 * 1.033))
+    layout.write(out / "part_aspect.def")
+    case("part_aspect", r"^FAIL  aspect", CHECK_PART_DEF=out / "part_aspect.def")
+
+    layout = Def(part_floorplan)
+    x1, y1, x2, y2 = layout.die()
+    layout.set_die(round(x2 * 1.05), round(y2 * 1.05))
+    layout.write(out / "part_start.def")
+    case("part_start", r"^FAIL  start utilization", CHECK_PART_FLOORPLAN=out / "part_start.def")
+
+    # IR: reports of both levels, from an early report with the figures added
+    frame = json.loads(report.read_text())
+
+    def ir_report(name, level, drop):
+        copy = json.loads(json.dumps(frame))
+        copy.update(top=level, name=level, early=False, verdict="PASS")
+        copy["checks"]["ir"] = {"status": "pass", "items": [], "figures": {}, "notes": []}
+        if drop is not None:
+            copy["figures"]["ir_drop_pct"] = drop
+            copy["checks"]["ir"]["figures"]["ir_drop_pct"] = drop
+        path = out / f"{name}.json"
+        path.write_text(json.dumps(copy, indent=1))
+        return path
+
+    good_part = ir_report("ir_part_good", "sce_part", 0.3)
+    good_top = ir_report("ir_top_good", "sce_top", 2.05)
+    case("ir_good", r"^IR PASSED", IR_PART_REPORT=good_part, IR_TOP_REPORT=good_top, expect="pass")
+    case("ir_over", r"^IR FAILED", IR_PART_REPORT=ir_report("ir_part_over", "sce_part", 0.4), IR_TOP_REPORT=good_top)
+    case("ir_no_figure", r"^IR ERROR: .* has no ir_drop_pct",
+         IR_PART_REPORT=good_part, IR_TOP_REPORT=ir_report("ir_top_none", "sce_top", None))
+    case("ir_no_report", r"^IR ERROR: .*No such file", IR_PART_REPORT=good_part, IR_TOP_REPORT=out / "missing.json")
+
+    # Flat timing: missing views, a partition SPEF that is not the partition's,
+    # and a hold miss from a raised hold uncertainty in a mode that holds
+    placed_top = placed / "sce_top"
+    placed_part = placed / "sce_part"
+    flat = dict(TOP_SIGNOFF_RUN=placed_top, PART_SIGNOFF_RUN=placed_part, FLAT_CLOCKS="ideal",
+                FLAT_MODES="shift", FLAT_CORNERS="FF")
+    case("flat_no_spef", r"FLAT ERROR: no partition parasitics", **{**flat, "FLAT_PART_SPEF_DIR": out / "none"})
+    case("flat_no_netlist", r"FLAT ERROR: no top netlist", **{**flat, "FLAT_TOP_NETLIST": out / "none/final.v"})
+    case("flat_wrong_spef", r"FLAT ERROR: .* holds parasitics of 'sce_top', not sce_part",
+         **{**flat, "FLAT_PART_SPEF_DIR": placed_top / "parasitics"})
+
+    (out / "renamed").mkdir()
+    spef = (placed_part / "parasitics/FF.spef").read_text()
+    (out / "renamed/FF.spef").write_text(spef.replace("\n*D_NET ", "\n*D_NET gone_"))
+    case("flat_bare_spef", r"FLAT ERROR: .* nets have no parasitics", **{**flat, "FLAT_PART_SPEF_DIR": out / "renamed"})
+
+    (out / "hold.sdc").write_text("set_clock_uncertainty -hold 400.0 [all_clocks]\n")
+    config = Path("signoff/sce_top.toml").read_text()
+    config = config.replace('sdc  = ["constraints/sce_top.func.sdc", "constraints/sce_top.scan.sdc"]',
+                            f'sdc  = ["constraints/sce_top.func.sdc", "constraints/sce_top.scan.sdc", "{out / "hold.sdc"}"]')
+    if str(out / "hold.sdc") not in config:
+        sys.exit("bad_inputs: no func mode in signoff/sce_top.toml")
+    (out / "sce_top.toml").write_text(config)
+    case("flat_hold", r"^func +FF .*FAIL$", **{**flat, "FLAT_MODES": "func", "FLAT_CONFIG": out / "sce_top.toml"})
+
+    with open(out / "cases.tsv", "w") as handle:
+        for row in cases:
+            handle.write("\t".join(row) + "\n")
+    print(f"bad_inputs: {len(cases)} cases in {out}")
+
+
+if __name__ == "__main__":
+    main()
