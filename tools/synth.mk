@@ -85,7 +85,7 @@ eqcheck-$(1): $(7) $(BUILD)/$(2)/synth/$(2).v
 	@$(SYN) ref --top $(2) $$(addprefix --lib ,$$(LIBRARIES)) $(3) --remove-port scan_out \
 	    --findings $$(JOB)/in/ref.findings -o $$(JOB)/in/ref.v $(4) \
 	    > $$(JOB)/ref.log 2>&1 || { tail -20 $$(JOB)/ref.log; exit 1; }
-	@sed -e '0,/);/ s/,\s*scan_out\b//' -e 's/^\(\s*\)output\(\s.*\bscan_out;\)/\1wire\2/' \
+	@perl -0pe 's/(module\s+\w+\s*\([^;]*?),\s*scan_out\b/$$$$1/s; s/^(\s*)output(\s.*\bscan_out;)/$$$${1}wire$$$$2/m' \
 	    $$< > $$(JOB)/in/net.v
 	@grep -q '^\s*wire\s.*\bscan_out;' $$(JOB)/in/net.v
 	@cp -r $(BUILD)/$(2)/synth/stages $$(JOB)/in/stages
