@@ -307,6 +307,16 @@ module sce_part #(
   // Checks
   // ===========================================================================
 
+  // The checks start at the first reset. From a random start state the
+  // registers that they read mean nothing until then.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk)
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+
   // No interlock stall in a view started with rows 0 to 4 of its initial
   // weights sent. The count is judged two cycles after the start, when the
   // weights sent up to the start have been written.
@@ -326,7 +336,7 @@ module sce_part #(
     end
   end
 
-  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) view_primed |-> !sts_stall);
+  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !reset_seen) view_primed |-> !sts_stall);
 
   // Every update written to the image within 20 stages of its result leaving,
   // the result register being the first stage and the macro write the last.
@@ -356,6 +366,6 @@ module sce_part #(
     end
   end
 
-  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) owed_now <= 6'(allowance));
+  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !reset_seen) owed_now <= 6'(allowance));
 
 endmodule
