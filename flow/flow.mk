@@ -143,6 +143,18 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_image,$(level),2_pdn,1)))
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_image,$(level),6_detail_place,0)))
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_image,$(level),10_finish,0)))
 
+# Small pictures of the routed levels for the documents (make doc-images)
+define doc_image
+doc/images/$(1).png: $(BUILD)/$(1)/pnr/10_finish.def scripts/layout_image.tcl
+	@QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$($(1)_LEFS)" IMAGE_DEF=$$< IMAGE_PNG=$$@ IMAGE_PIXELS=640 \
+	  $(OPENROAD) -exit -no_init -no_splash scripts/layout_image.tcl > $(BUILD)/$(1)/images/doc.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/images/doc.log; exit 1; }
+endef
+
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call doc_image,$(level))))
+.PHONY: doc-images
+doc-images: $(foreach level,$(LAYOUT_LEVELS),doc/images/$(level).png)
+
 # ---------------------------------------------------------------------------
 # GDS
 # ---------------------------------------------------------------------------
@@ -151,11 +163,12 @@ KLAYOUT_PYTHON ?= python3
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 sce_part_GDS := $(CELL_GDS)
 sce_top_GDS  := $(BUILD)/sce_part/final/sce_part.gds $(CELL_GDS)
+sce_top_BLOCKS := --block sce_part
 
 define gds_merge
 $(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).def scripts/gds_merge.py $(filter $(BUILD)/%,$($(1)_GDS))
 	@$(KLAYOUT_PYTHON) scripts/gds_merge.py --def $$< --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --out $$@ --top $(1) \
-	  $(addprefix --lef ,$($(1)_LEFS)) $(addprefix --gds ,$($(1)_GDS)) --allow-empty 'fakeram.*'
+	  $(addprefix --lef ,$($(1)_LEFS)) $(addprefix --gds ,$($(1)_GDS)) --allow-empty 'fakeram.*' $($(1)_BLOCKS)
 endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call gds_merge,$(level))))

@@ -30,6 +30,56 @@ def lefdef_layer_map(lyt_path):
     return layer_map
 
 
+def lef_sizes(lef_files, names):
+    sizes = {}
+    for lef in lef_files:
+        macro = None
+        for line in open(lef):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+            elif macro in names and len(words) >= 4 and words[0] == "SIZE":
+                sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def fix_blocks(layout, top, def_file, lef_files, names):
+    if not names:
+        return
+    sizes = lef_sizes(lef_files, names)
+    missing = [name for name in names if name not in sizes]
+    if missing:
+        sys.exit(f"gds_merge: no LEF outline for {' '.join(missing)}")
+    units = 1000.0
+    placed = {}
+    pattern = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)")
+    for line in open(def_file):
+        if line.startswith("UNITS DISTANCE MICRONS"):
+            units = float(line.split()[3])
+        found = pattern.match(line)
+        if found and found.group(2) in names:
+            placed[(found.group(2), float(found.group(3)) / units, float(found.group(4)) / units)] = found.group(5)
+    # DEF orientation: KLayout angle and mirror, and the outline's share of
+    # the location shift (x, y)
+    turns = {"N": (0.0, False, 0, 0), "FN": (180.0, True, 1, 0), "FS": (0.0, True, 0, 1), "S": (180.0, False, 1, 1)}
+    fixed = 0
+    for name in names:
+        cell = layout.cell(name)
+        width, height = sizes[name]
+        for inst in list(top.each_inst()):
+            if inst.cell_index != cell.cell_index():
+                continue
+            here = inst.dcplx_trans.disp
+            key = min(placed, key=lambda k: (k[0] != name, abs(k[1] - here.x) + abs(k[2] - here.y)))
+            orient = placed[key]
+            if orient not in turns:
+                sys.exit(f"gds_merge: orientation {orient} of a {name} is not handled")
+            angle, mirror, add_x, add_y = turns[orient]
+            inst.dcplx_trans = db.DCplxTrans(1.0, angle, mirror, key[1] + add_x * width, key[2] + add_y * height)
+            fixed += 1
+    print(f"gds_merge: {fixed} block copies placed by their outline")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -39,6 +89,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--gds", action="append", default=[])
     parser.add_argument("--allow-empty", default="")
+    parser.add_argument("--block", action="append", default=[])
     args = parser.parse_args()
 
     # The design takes the database unit of the cell layouts. Read in later
@@ -69,6 +120,11 @@ def main():
     top = layout.cell(args.top)
     if top is None:
         sys.exit(f"gds_merge: the DEF holds no cell {args.top}")
+
+    # The DEF reader places a hardened block without its LEF outline, so a
+    # mirrored or turned copy lands off its place. Each copy is set again
+    # from its DEF location, orientation and outline.
+    fix_blocks(layout, top, args.def_file, args.lef, args.block)
 
     # Cell layouts, filling the placeholders of the same name. A cell that
     # comes again in a later file (a partition's own cells) keeps its first

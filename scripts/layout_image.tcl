@@ -14,7 +14,7 @@ read_def $::env(IMAGE_DEF)
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set width_um [expr {[$die dx] / double([$block getDbUnitsPerMicron])}]
-set pixels 1600
+set pixels [expr {[info exists ::env(IMAGE_PIXELS)] ? $::env(IMAGE_PIXELS) : 1600}]
 
 set options {}
 if {![info exists ::env(IMAGE_GRID)] || $::env(IMAGE_GRID) != 1} {
