@@ -156,8 +156,101 @@ of the runs that decided something follow the table.
      - -
      - -
      - 9,460
+   * - r14
+     - sce_top
+     - f5a53cc
+     - placement
+     - -15.0
+     - -0.03
+     - -
+     - -
+     - -
+     - 9,554
+   * - r16
+     - sce_part
+     - 4424d8b
+     - routed, GDS
+     - +10.2
+     - 0.0
+     - +15.0
+     - none
+     - 0
+     - 8,254
+   * - r17
+     - sce_top
+     - 4424d8b
+     - global route (GRT-0116)
+     - -
+     - -
+     - -
+     - 304%
+     - -
+     - -
+   * - r19
+     - sce_top
+     - 4424d8b
+     - detailed route (DRT-0073)
+     - -850.7
+     - -246.8
+     - -345.5
+     - none
+     - -
+     - 10,208
+   * - r20
+     - sce_top
+     - 4424d8b
+     - routed, GDS
+     - -112.2
+     - -34.25
+     - -1.6
+     - none
+     - 0
+     - 10,316
+   * - r21
+     - sce_top
+     - 4424d8b
+     - global route (GRT-0116)
+     - -
+     - -
+     - -
+     - 178%
+     - -
+     - -
+   * - r22
+     - sce_part
+     - 4424d8b
+     - routed, GDS
+     - +20.5
+     - 0.0
+     - +12.4
+     - none
+     - 0
+     - 8,041
+   * - r22
+     - sce_top
+     - 4424d8b
+     - clock tree, stopped
+     - -1400.0
+     - -948.2
+     - -0.2
+     - -
+     - -
+     - -
+   * - r23
+     - sce_top
+     - 4424d8b
+     - routed, GDS
+     - -273.0
+     - -58.43
+     - +5.2
+     - allowed
+     - 47
+     - 10,585
 
 Hold, overflow and DRC count are empty until the clock tree and routing have
-run. Area is the standard-cell area at detailed placement. The records are
-``r02_part_lanes32.rst``, ``r04_top_fences.rst``, ``r09_top_streams.rst``
-and ``r10_top_column.rst``.
+run. From run 16 on, slack and hold are the flow's own figures at its last
+stage over the func and shift modes at SS and FF, the DRC count is the
+router's, and area is the standard-cell area without fillers. Sign-off's own
+figures of the last runs stand in the records. The records are
+``r02_part_lanes32.rst``, ``r04_top_fences.rst``, ``r09_top_streams.rst``,
+``r10_top_column.rst``, ``r14_top_reset.rst`` and ``r15_route.rst``.

@@ -106,6 +106,6 @@ reason = "four-phase bridge: address, data and direction are held from before th
 # Scan
 [[inserted]]
 hold   = { scan_en = 0, scan_mode = 0 }
-ports  = ["scan_out*", "u_part*/scan_in*"]
+ports  = ["scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"

@@ -1,0 +1,19 @@
+name,figure,value
+sce_part,bench_bist_cycles,2563
+sce_part,bench_cycles,92988
+sce_part,bench_pass_cycles,14976
+sce_part,bench_peak_end_ns,11336.6
+sce_part,bench_peak_start_ns,1227.83
+sce_part,bench_view_cycles,30650
+sce_part,cell_area_um2,8041.09
+sce_part,core_area_um2,19246.2
+sce_part,die_area_um2,19859
+sce_part,excepted_endpoints,26091
+sce_part,exceptions,10
+sce_part,hold_slack_ns,0.012261
+sce_part,period_ns,0.675
+sce_part,power_mw,56.4312
+sce_part,setup_slack_ns,0.02421
+sce_part,synth_cells,47432
+sce_part,timed_endpoints,45075
+sce_part,wire_length_um,275369
