@@ -31,7 +31,7 @@ runs/r15_route.rst the record of the routing runs.
 | Partition setup and hold, every mode and corner | met | +24.2 ps setup (func, SS), +12.3 ps hold (shift, FF) | partition sign-off run |
 | Partition IR drop | at most 0.3% | 0.17% | partition sign-off run |
 | Top placed WNS at SS | -34 ps or better | -26.3 ps | runs/r15, run r23 |
-| Top setup at SS, routed | met | -294.7 ps (open) | top sign-off run 1 |
+| Top setup at SS, routed | met | -294.7 ps (open) | top sign-off runs 1 and 2 |
 | Top hold, routed | met | +3.5 ps | top sign-off run 1 |
 | Top IR drop | at most 2.1% | 3.96% (open) | top sign-off run 1 |
 | Partition outline | 1.4:1, 62% start | 119.0 x 166.9 um (1.402), 62.0% | `make check-layout` |
@@ -39,9 +39,10 @@ runs/r15_route.rst the record of the routing runs.
 | Lockup latches | at every clock or partition crossing | 96 DLLx1 at the top | `make check-layout` |
 | Line and branch coverage | 90% | 99.0% / 98.0% partition, 99.4% / 98.2% top | sign-off runs |
 
-What passes: the partition's whole sign-off (27 checks, SIGNOFF PASS, figures
-recorded in runs/signoff.csv), `signoff --only lock,design,bench,coverage,mutants`
-at the top, the scan flush of every chain and channel on the routed netlists,
+What passes: the partition's whole sign-off (28 checks, SIGNOFF PASS, figures
+recorded in runs/signoff.csv), and at the top in its second full run lock,
+design, bench, coverage, size, structure, placement, crossings, grid,
+electrical, gate simulation, parasitics, corners, power and macros; further the scan flush of every chain and channel on the routed netlists,
 BIST of all 28 macros through the TAP on the routed netlists (and its fault
 run), the four-state check on the routed netlists, the own layout checks,
 and the equivalence of the routed partition netlist with its RTL.
@@ -59,15 +60,18 @@ figures):
 - IR drop 3.96% against 2.1%, peaking over `u_part3`: the top's M7 straps
   feeding the partitions' M6 pins need a denser grid.
 - 19 router rule markers around the table macros in the logic column, left by
-  the congested channel mouth.
+  the congested channel mouth, and 16 shorts that LVS sees there.
 - The equivalence of the top's routed netlist (`eqcheck-final-top` and
   sign-off's equiv and rtl checks) differs at the partitions' scan inputs,
-  which the stitching rewires; the exception for them is in the configuration
-  and is checked by the second run.
+  which the stitching rewires. The sign-off configuration can exempt only
+  ports, so this stands as a `tool:` row; no own proof stands in yet.
 - The crossings between core_clk and fab_clk through scan inputs have no
   bound in the at-speed modes since `scan_in` was cut from them.
 - Flat timing of the top with the four partitions (`make flat-timing`) has
-  been run only on the placed netlists.
+  been run only on the placed netlists, and the IR sum only on generated
+  inputs. The top's second full run had not reached constrained, clocks,
+  exceptions, sdc, mutants, drc, levels and record when this landing was
+  made; their figures above are those of run 1.
 
 ## Layout of the repository
 
