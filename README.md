@@ -42,8 +42,9 @@ runs/r15_route.rst the record of the routing runs.
 What passes: the partition's whole sign-off (28 checks, SIGNOFF PASS, figures
 recorded in runs/signoff.csv), and at the top in its second full run lock,
 design, bench, coverage, size, structure, placement, crossings, grid,
-electrical, gate simulation, parasitics, corners, power and macros; further the scan flush of every chain and channel on the routed netlists,
-BIST of all 28 macros through the TAP on the routed netlists (and its fault
+electrical, gate simulation, parasitics, corners, power and macros. The own
+runs pass too: the scan flush of every chain and channel on the routed
+netlists, BIST of all 28 macros through the TAP on the routed netlists (and its fault
 run), the four-state check on the routed netlists, the own layout checks,
 and the equivalence of the routed partition netlist with its RTL.
 
