@@ -70,9 +70,12 @@ figures):
   bound in the at-speed modes since `scan_in` was cut from them.
 - Flat timing of the top with the four partitions (`make flat-timing`) has
   been run only on the placed netlists, and the IR sum only on generated
-  inputs. The top's second full run had not reached constrained, clocks,
-  exceptions, sdc, mutants, drc, levels and record when this landing was
-  made; their figures above are those of run 1.
+  inputs.
+
+The top's second full run ends SIGNOFF FAIL with 20 checks passed (mutants,
+levels, sdc and exceptions among them) and equiv, rtl, routing, ir, drc, lvs,
+slack, clocks and constrained failed, each in signoff/pending; its figures
+are recorded in runs/signoff.csv.
 
 ## Layout of the repository
 
