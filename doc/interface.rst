@@ -270,7 +270,7 @@ weights have been sent, and the first initial weight of the next view only
 after the last update of the current view. Results leave in raster order, one
 a cycle at most, with ``res_index`` counting through each pass. Updates and
 initial weights share the ``img_`` port, and the top gives updates priority.
-An update reaches the ``img_`` pins 15 cycles (west) or 16 cycles (east) after
+An update reaches the ``img_`` pins 16 cycles (west) or 17 cycles (east) after
 its result left the ``res_`` pins, and the partition accepts any latency from
 4 to 17 cycles, which keeps the whole loop within 20 stages.
 

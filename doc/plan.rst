@@ -376,6 +376,7 @@ Stage                                     West        East
 ========================================  ==========  ==========
 result register (partition)               1           1
 partial sum of a column                   1           1
+east partial sum across the channel       1           1
 sum of the columns                        1           1
 scaling and clamp                         1           1
 mean and primary                          1           1
@@ -389,12 +390,13 @@ weight saturation and broadcast register  1           1
 east broadcast register (east strip)      0           1
 partition input register                  1           1
 image write                               1           1
-**total**                                 **18**      **19**
+**total**                                 **19**      **20**
 ========================================  ==========  ==========
 
 Each column's two results are added as they arrive, the east column's in the
-east strip, and the sum of the columns takes a cycle of its own for the wire
-from the east strip. Each interpolation takes two stages because its 16 x 8
+east strip. The east partial sum then crosses the horizontal channel in a
+cycle of its own, the west one waits a cycle for it, and the two are added in
+the next. Each interpolation takes two stages because its 16 x 8
 product alone fills a clock period at SS. The bound is 20 cycles, and the
 results of a group reach every image long before the next group loads its center row.
 

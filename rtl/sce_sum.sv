@@ -195,9 +195,10 @@ module sce_sum (
   // Result sum
   // ---------------------------------------------------------------------------
 
-  // The west pair is added on arrival, as the east strip adds its own, and
-  // the two partial sums meet one cycle later. That leaves the second adder
-  // a full cycle for the wire from the east strip.
+  // The west pair is added on arrival, as the east strip adds its own. The
+  // east partial sum then takes a cycle of its own to cross the channel from
+  // the east strip, while the west one waits a cycle for it, and the two
+  // meet in the cycle after.
   logic        west_valid;
   logic [11:0] west_index;
   logic [40:0] west_sum;
@@ -214,6 +215,24 @@ module sce_sum (
       west_sum   <= {res_data0[39], res_data0} + {res_data2[39], res_data2};
     end
 
+  logic        pair_valid;
+  logic [11:0] pair_index;
+  logic [40:0] west_sum_q;
+  logic [40:0] east_sum_q;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      pair_valid <= 1'b0;
+    else
+      pair_valid <= west_valid;
+
+  always_ff @(posedge clk)
+    if (west_valid) begin
+      pair_index <= west_index;
+      west_sum_q <= west_sum;
+      east_sum_q <= east_sum;
+    end
+
   logic        total_valid;
   logic [11:0] total_index;
   logic [41:0] total;
@@ -222,12 +241,12 @@ module sce_sum (
     if (!rst_n)
       total_valid <= 1'b0;
     else
-      total_valid <= west_valid;
+      total_valid <= pair_valid;
 
   always_ff @(posedge clk)
-    if (west_valid) begin
-      total_index <= west_index;
-      total       <= {west_sum[40], west_sum} + {east_sum[40], east_sum};
+    if (pair_valid) begin
+      total_index <= pair_index;
+      total       <= {west_sum_q[40], west_sum_q} + {east_sum_q[40], east_sum_q};
     end
 
   // ---------------------------------------------------------------------------

@@ -482,15 +482,24 @@ module sce_top (
     .img_group     (img_group)
   );
 
+  // The output pin's hold: high in the cycle before each cycle of a BIST
+  // run; sce_ups gives the reason beside its output register.
+  logic west_bist_ahead;
+  logic out_hold;
+
+  assign out_hold = top_bist_start || top_bist_busy || west_bist_ahead;
+
   sce_ups u_ups (
     .clk          (core_clk),
     .rst_n        (flow_rst_n),
+    .core_rst_n   (core_rst_sync_n),
     .rep_valid    (rep_valid),
     .rep_ready    (rep_ready),
     .rep_data     (rep_data),
     .rep_last     (rep_last),
     .out_valid    (out_valid),
     .out_ready    (out_ready),
+    .out_hold     (out_hold),
     .out_data     (out_data),
     .out_last     (out_last),
     .map_ready    (map_ready),
@@ -722,6 +731,7 @@ module sce_top (
     .krn_rvalid      (cfg_krn_rvalid),
     .krn_rdata       (cfg_krn_rdata),
     .bist_busy       (part_bist_busy),
+    .bist_busy_ahead (west_bist_ahead),
     .bist_done       (part_bist_done),
     .bist_fail       (part_bist_fail)
   );

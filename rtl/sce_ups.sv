@@ -5,6 +5,7 @@
 module sce_ups (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         core_rst_n,
 
   input  logic         rep_valid,
   output logic         rep_ready,
@@ -13,6 +14,7 @@ module sce_ups (
 
   output logic         out_valid,
   input  logic         out_ready,
+  input  logic         out_hold,
   output logic [127:0] out_data,
   output logic         out_last,
 
@@ -32,7 +34,7 @@ module sce_ups (
 
   localparam logic [13:0] LAST_BEAT   = 14'd16383;
   localparam int          WORDS       = 4;
-  localparam int          OUT_DEPTH   = 11;
+  localparam int          OUT_DEPTH   = 12;
   localparam int          RESERVE_MAX = OUT_DEPTH + 1;
 
   typedef enum logic [1:0] {WAIT, FILL, RUN, DROP} phase_t;
@@ -202,6 +204,7 @@ module sce_ups (
   logic         r0_last;
   logic [4:0]   reserved;
   logic         out_taken;
+  logic         out_taken_q;
   phase_t       phase_next;
   logic         beat_keep;
   logic         beat_end;
@@ -275,7 +278,7 @@ module sce_ups (
     if (!rst_n)
       reserved <= '0;
     else
-      reserved <= reserved + 5'(beat_keep) - 5'(out_taken);
+      reserved <= reserved + 5'(beat_keep) - 5'(out_taken_q);
 
   always_ff @(posedge clk)
     if (!rst_n)
@@ -514,9 +517,20 @@ module sce_ups (
   logic         out_valid_q;
   logic         out_load;
 
+  // out_ready enters at the east edge and acts only on the registers here,
+  // which stand in the east strip at the pins. The reservation count sees a
+  // beat leave one cycle late, so it may count one beat too many; the queue
+  // has one entry more to keep the replay rate.
+  //
+  // The datapath reset reaches out_valid through out_mute_q, which is set in
+  // the cycle before each cycle of a BIST run (out_hold), and through the
+  // synchronized core reset. The pin therefore still drops exactly with rst_n,
+  // as the assertion below checks, without a path from the BIST controllers.
+  logic         out_mute_q;
+
   assign out_taken = out_valid && out_ready;
   assign out_load  = (out_cnt != '0) && (!out_valid_q || out_ready);
-  assign out_valid = out_valid_q && rst_n;
+  assign out_valid = out_valid_q && core_rst_n && !out_mute_q;
 
   always_ff @(posedge clk)
     if (s6_valid)
@@ -528,7 +542,9 @@ module sce_ups (
       out_rd      <= '0;
       out_cnt     <= '0;
       out_valid_q <= 1'b0;
+      out_taken_q <= 1'b0;
     end else begin
+      out_taken_q <= out_taken;
       if (s6_valid)
         out_wr <= (out_wr == 4'(OUT_DEPTH - 1)) ? '0 : out_wr + 4'd1;
       if (out_load)
@@ -549,5 +565,19 @@ module sce_ups (
   always_ff @(posedge clk)
     if (out_load)
       out_data <= out_queue[out_rd][127:0];
+
+  always_ff @(posedge clk)
+    out_mute_q <= out_hold;
+
+  // The pin follows the datapath reset exactly, from the first reset on.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+
+  assert property (@(posedge clk) disable iff (!reset_seen) out_valid === (out_valid_q && rst_n));
 
 endmodule

@@ -51,6 +51,7 @@ module sce_west (
   output logic [3:0]   krn_rvalid,
   output logic [127:0] krn_rdata,
   output logic [3:0]   bist_busy,
+  output logic         bist_busy_ahead,
   output logic [3:0]   bist_done,
   output logic [19:0]  bist_fail
 );
@@ -145,6 +146,10 @@ module sce_west (
       bist_done  <= {east_bist_done[1],  pin_bist_done[1],  east_bist_done[0],  pin_bist_done[0]};
       bist_fail  <= {east_bist_fail[9:5], pin_bist_fail[9:5], east_bist_fail[4:0], pin_bist_fail[4:0]};
     end
+
+  // High in the cycle before any bit of bist_busy is set, for the output
+  // pin's hold register in the east strip.
+  assign bist_busy_ahead = (east_bist_busy != '0) || (pin_bist_busy != '0);
 
   always_ff @(posedge clk)
     krn_rdata <= {east_krn_rdata[63:32], pin_krn_rdata[63:32], east_krn_rdata[31:0], pin_krn_rdata[31:0]};

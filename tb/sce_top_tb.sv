@@ -1766,6 +1766,110 @@ module sce_top_tb;
   endtask
 
   // =========================================================================
+  // Test: BIST started in traffic
+  // =========================================================================
+
+  task automatic test_bist_traffic();
+    logic [63:0]  data, status;
+    logic [31:0]  word, view_count;
+    logic [127:0] kernel;
+    logic [1:0]   at_edge [1:10];
+    longint       mark, started, ended;
+    int           first, third, done;
+    string        trace;
+
+    load_case(0, "iter1");
+    config_case(0);
+    tap_idle();
+    tap_ir(IR_BIST_CTRL);
+    first = push_view(0, 0);
+    void'(push_view(0, 0));
+    third = push_view(0, 0);
+    deadline = core_cycle + 200000;
+    enable(0);
+
+    // the first view streams out, the second is in its passes and the
+    // third is binned
+    wait_out_beat(first, 2000);
+    if (!(det_busy && det_job.tag == third && rep_busy))
+      fail("BIST in traffic: streams not in the planned state");
+    reg_read(R_VIEW_COUNT, view_count);
+    done = out_done;
+
+    // A stop of out_ready keeps a beat offered when the run starts. The
+    // start flushes that beat, so the hold rule is lifted from Update-DR,
+    // and the sink and sources drop their views once the ports are shut.
+    out_force = 1000;
+    mark = tap_update_cycle;
+    fork
+      tap_dr(6, 64'b111111, data);
+      begin
+        wait (tap_update_cycle != mark);
+        out_stable = 1'b0;
+        for (int i = 1; i <= 10; i++) begin
+          @(posedge core_clk);
+          at_edge[i] = {out_valid, out_ready};
+          if (i == 8) begin
+            bist_quiet = 1'b1;
+            det_flush  = 1'b1;
+            rep_flush  = 1'b1;
+            out_flush  = 1'b1;
+          end
+        end
+      end
+    join
+    started = tap_update_cycle;
+    trace = "";
+    for (int i = 1; i <= 10; i++) trace = {trace, $sformatf(" %b/%b", at_edge[i][1], at_edge[i][0])};
+    for (int i = 1; i <= 3; i++)
+      if (at_edge[i] !== 2'b10)
+        fail($sformatf("no output beat waiting at edge U+%0d of the BIST start: out_valid/out_ready %b/%b",
+                       i, at_edge[i][1], at_edge[i][0]));
+
+    fork
+      begin
+        tap_ir(IR_BIST_STATUS);
+        tap_dr(38, 64'h0, status);
+        $display("NOTE BIST_STATUS BUSY %b at core cycle %0d, Update-DR (U) at cycle %0d",
+                 status[37:33], core_cycle, started);
+        $display("NOTE out_valid/out_ready at edges U+1 to U+10:%s", trace);
+        if (status[33] !== 1'b1 || (status[37:33] | status[32:28]) !== 5'h1F)
+          fail($sformatf("BIST_STATUS %h at the first poll, expected every controller started", status));
+        bist_poll(status, ended, "BIST in traffic");
+      end
+      begin
+        cycles(3000);
+        disable_views(0);
+        reg_read(R_STATUS, word);
+        if (word[1] !== 1'b1) fail($sformatf("STATUS %h during BIST, expected the BIST bit", word));
+      end
+    join
+    bist_quiet = 1'b0;
+    $display("NOTE BIST in traffic took %0d core cycles", ended - started);
+    if (ended - started >= 50000) fail($sformatf("BIST took %0d core cycles", ended - started));
+    cycles(4);
+    out_stable = 1'b1;
+    if (out_done != done) fail("a view ended across the BIST run");
+
+    // views gone, registers kept, memories cleared
+    reg_check(R_STATUS, 32'h0, '1, "after BIST in traffic");
+    reg_check(R_CTRL, case_ctrl[0] & ~32'h1, '1, "after BIST in traffic");
+    reg_check(R_VIEW_COUNT, view_count, '1, "after BIST in traffic");
+    for (int i = 0; i < 512; i += 73) reg_check(W_TABLE + 16'(4 * i), 32'h0, '1, "table after BIST");
+    for (int p = 0; p < 4; p++) begin
+      kernel_read(p, 16 * case_kset[0][0] + 4 * p + 1, kernel);
+      if (kernel !== '0) fail($sformatf("partition %0d kernel word after BIST reads %h", p, kernel));
+    end
+    forget_memories();
+
+    // the case loaded again, then one exact view
+    config_case(0);
+    void'(push_view(0, 0));
+    enable(0);
+    wait_out(done + 1);
+  endtask
+
+  // =========================================================================
   // Test: resets in traffic
   // =========================================================================
 
@@ -2111,7 +2215,8 @@ module sce_top_tb;
       "detlast":      test_detlast();
       "ecc":          test_ecc();
       "ahb":          test_ahb();
-      "tap":          test_tap();
+      "tap":          begin test_tap(); test_bist_traffic(); end
+      "bist_traffic": test_bist_traffic();
       "resets":       test_resets();
       "reset_ahb":    test_reset_ahb();
       "reset_random": test_reset_random();

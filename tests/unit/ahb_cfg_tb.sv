@@ -46,8 +46,8 @@ module ahb_cfg_tb;
   logic [31:0] krn_wdata;
   logic [31:0] krn_rdata [4];
 
-  reset_sync u_core_rst (.clk(core_clk), .rst_in_n(core_rst_in_n), .scan_mode(1'b0), .rst_n(core_rst_n));
-  reset_sync u_fab_rst  (.clk(fab_clk),  .rst_in_n(fab_rst_in_n),  .scan_mode(1'b0), .rst_n(fab_rst_n));
+  reset_sync u_core_rst (.clk(core_clk), .rst_in_n(core_rst_in_n), .rst_n(core_rst_n));
+  reset_sync u_fab_rst  (.clk(fab_clk),  .rst_in_n(fab_rst_in_n),  .rst_n(fab_rst_n));
 
   sce_ahb u_ahb (
     .clk(fab_clk), .rst_n(fab_rst_n),
