@@ -54,16 +54,34 @@ clean:
 # ---------------------------------------------------------------------------
 
 # Every step runs, also after a failure, so that one landing shows all that
-# is open. The closing line counts the steps.
-CI_STEPS ?= model-test unit ci-bench-part ci-bench-top xcheck-rtl synth eqcheck layout \
-            ci-early-part ci-early-top check-floorplan flow-gate $(SIGNOFF_STEPS)
+# is open. The steps that need no layout run in a lane of their own beside
+# the layout, and print once the main lane ends. The closing line counts the
+# steps of both.
+CI_SIDE_STEPS ?= model-test unit ci-bench-part ci-bench-top xcheck-rtl
+CI_STEPS      ?= synth eqcheck layout ci-early-part ci-early-top check-floorplan flow-gate \
+                 $(SIGNOFF_STEPS)
 
-.PHONY: ci ci-bench-part ci-bench-top ci-early-part ci-early-top
+.PHONY: ci ci-lane ci-bench-part ci-bench-top ci-early-part ci-early-top
 
 ci:
 	@mkdir -p $(BUILD)/ci
+	@rm -f $(BUILD)/ci/side.out $(BUILD)/ci/side.count $(BUILD)/ci/main.count
+	@( $(MAKE) --no-print-directory ci-lane CI_LANE="$(CI_SIDE_STEPS)" CI_COUNT=$(BUILD)/ci/side.count \
+	     > $(BUILD)/ci/side.out 2>&1 ) & side=$$!; \
+	 $(MAKE) --no-print-directory ci-lane CI_LANE="$(CI_STEPS)" CI_COUNT=$(BUILD)/ci/main.count; \
+	 wait $$side; \
+	 echo "steps beside the layout:"; cat $(BUILD)/ci/side.out; \
+	 passed=0; failed=0; \
+	 for count in $(BUILD)/ci/main.count $(BUILD)/ci/side.count; do \
+	    if [ -s $$count ]; then read p f < $$count; else p=0; f=1; echo "no count in $$count"; fi; \
+	    passed=$$((passed + p)); failed=$$((failed + f)); \
+	 done; \
+	 echo "$$passed passed, $$failed failed"; \
+	 [ $$failed -eq 0 ]
+
+ci-lane:
 	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+	for step in $(CI_LANE); do \
 	    start=$$(date +%s); \
 	    if $(MAKE) --no-print-directory $$step > $(BUILD)/ci/$$step.log 2>&1; then \
 	        passed=$$((passed + 1)); verdict=PASS; \
@@ -73,8 +91,7 @@ ci:
 	    printf '%-4s %-16s %5d s\n' $$verdict $$step $$(( $$(date +%s) - start )); \
 	    [ $$verdict = PASS ] || tail -25 $(BUILD)/ci/$$step.log; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	echo "$$passed $$failed" > $(CI_COUNT)
 
 ci-bench-part:
 	$(SIGNOFF) run signoff/sce_part.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_sce_part
@@ -108,4 +125,4 @@ signoff-top: layout-top
 	$(SIGNOFF) run signoff/sce_top.toml --out $(BUILD)/signoff/sce_top
 
 signoff:
-	@$(MAKE) --no-print-directory ci CI_STEPS="layout $(SIGNOFF_STEPS)"
+	@$(MAKE) --no-print-directory ci CI_STEPS="layout $(SIGNOFF_STEPS)" CI_SIDE_STEPS=

@@ -15,7 +15,7 @@ CHECKS_OUT   := $(BUILD)/checks
 CHECKS_FLOW  := flow
 CHECKS_TOOL   = $(OPENROAD) -exit -no_init -no_splash -threads 1
 
-.PHONY: flat-timing check-layout ir-sum checks-placed flat-timing-placed check-layout-placed checks-test
+.PHONY: flat-timing flat-timing-sessions check-layout ir-sum checks-placed flat-timing-placed check-layout-placed checks-test
 
 # ---------------------------------------------------------------------------
 # Inputs
@@ -69,7 +69,14 @@ endef
 FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode).$(corner)))
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_session,$(mode),$(corner)))))
 
-flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT_OUT)/$(run).rc)
+# The sessions are independent, each a single-threaded timer with the whole
+# design loaded, and run side by side.
+FLAT_JOBS ?= 4
+
+flat-timing-sessions: $(foreach run,$(FLAT_RUNS),$(FLAT_OUT)/$(run).rc)
+
+flat-timing:
+	@$(MAKE) --no-print-directory -f $(CHECKS_MK) -j$(FLAT_JOBS) flat-timing-sessions
 	@printf '%-8s %-3s %9s %10s %9s %9s %9s  %s\n' mode cor "setup WNS" "setup TNS" hold x-setup x-hold verdict
 	@failed=0; \
 	 for run in $(FLAT_RUNS); do \

@@ -38,8 +38,12 @@ def drop_of(path, level):
     if not found:
         fail_run(f"{path} has no ir_drop_pct (ir check: {check.get('status', 'not run')})")
 
+    # A figure is a number, or an object that holds it under 'value' with
+    # how it was recorded.
     values = []
     for value in found:
+        if isinstance(value, dict) and "value" in value:
+            value = value["value"]
         if isinstance(value, bool) or not isinstance(value, (int, float)) or not math.isfinite(value) or value < 0:
             fail_run(f"{path}: ir_drop_pct is {value!r}")
         values.append(float(value))

@@ -270,6 +270,12 @@ def main():
     good_top = ir_report("ir_top_good", "sce_top", 2.05)
     case("ir_good", r"^IR PASSED", IR_PART_REPORT=good_part, IR_TOP_REPORT=good_top, expect="pass")
     case("ir_over", r"^IR FAILED", IR_PART_REPORT=ir_report("ir_part_over", "sce_part", 0.4), IR_TOP_REPORT=good_top)
+    # Sign-off writes a figure as an object that holds it under 'value'
+    figure = {"value": 2.05, "recorded": False, "scale": None}
+    case("ir_object", r"^IR PASSED", IR_PART_REPORT=good_part,
+         IR_TOP_REPORT=ir_report("ir_top_object", "sce_top", figure), expect="pass")
+    case("ir_object_over", r"^IR FAILED", IR_PART_REPORT=good_part,
+         IR_TOP_REPORT=ir_report("ir_top_object_over", "sce_top", {**figure, "value": 2.15}))
     case("ir_no_figure", r"^IR ERROR: .* has no ir_drop_pct",
          IR_PART_REPORT=good_part, IR_TOP_REPORT=ir_report("ir_top_none", "sce_top", None))
     case("ir_no_report", r"^IR ERROR: .*No such file", IR_PART_REPORT=good_part, IR_TOP_REPORT=out / "missing.json")
