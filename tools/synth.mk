@@ -73,7 +73,8 @@ synth_space := $(subst ,, )
 quoted_list = [$(subst $(synth_space),$(synth_comma)$(synth_space),$(foreach word,$(1),'$(word)'))]
 
 # $(1) job name, $(2) top, $(3) further words of the reference, $(4) sources,
-# $(5) clocks, $(6) further keys of the job, $(7) netlist, $(8) job folder.
+# $(5) clocks, $(6) further keys of the job, $(7) netlist, $(8) job folder,
+# $(9) a command run on the candidate's copy in/net.v.
 # The synthesis hints serve the layout's netlist too, where names still match.
 define eqcheck_job
 eqcheck-$(1): JOB = $(REAL_BUILD)/$(2)/$(8)
@@ -88,6 +89,7 @@ eqcheck-$(1): $(7) $(BUILD)/$(2)/synth/$(2).v
 	@perl -0pe 's/(module\s+\w+\s*\([^;]*?),\s*scan_out\b/$$$$1/s; s/^(\s*)output(\s.*\bscan_out;)/$$$${1}wire$$$$2/m' \
 	    $$< > $$(JOB)/in/net.v
 	@grep -q '^\s*wire\s.*\bscan_out;' $$(JOB)/in/net.v
+	@$(9)
 	@cp -r $(BUILD)/$(2)/synth/stages $$(JOB)/in/stages
 	@{ echo "input_paths:"; \
 	   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
@@ -113,7 +115,11 @@ endef
 $(eval $(call eqcheck_job,part,sce_part,,$(PART_SOURCES),core_clk,,$(BUILD)/sce_part/synth/sce_part.v,eqcheck))
 $(eval $(call eqcheck_job,top,sce_top,--blackbox sce_part,$(TOP_SOURCES),core_clk fab_clk tap_tck,echo "control_rule: off";,$(BUILD)/sce_top/synth/sce_top.v,eqcheck))
 $(eval $(call eqcheck_job,final-part,sce_part,,$(PART_SOURCES),core_clk,,$(BUILD)/sce_part/final/sce_part.v,eqcheck_final))
-$(eval $(call eqcheck_job,final-top,sce_top,--blackbox sce_part,$(TOP_SOURCES),core_clk fab_clk tap_tck,echo "control_rule: off";,$(BUILD)/sce_top/final/sce_top.v,eqcheck_final))
+# The stitching drives the partitions' scan_in pins from the top's chains,
+# which the RTL does not have, and the black-boxed partitions show them as
+# outputs that differ. The final top is compared with these pins wired as in
+# the RTL; the scan flush covers the stitched chains.
+$(eval $(call eqcheck_job,final-top,sce_top,--blackbox sce_part,$(TOP_SOURCES),core_clk fab_clk tap_tck,echo "control_rule: off";,$(BUILD)/sce_top/final/sce_top.v,eqcheck_final,$(PYTHON) scripts/part_scan_rtl.py $$(JOB)/in/net.v))
 
 eqcheck: eqcheck-part eqcheck-top
 eqcheck-final: eqcheck-final-part eqcheck-final-top
