@@ -375,8 +375,9 @@ register to the image write.
 Stage                                     West        East
 ========================================  ==========  ==========
 result register (partition)               1           1
+result register at the pins (top)         1           0
 partial sum of a column                   1           1
-east partial sum across the channel       1           1
+east partial sum across the channel       0           1
 sum of the columns                        1           1
 scaling and clamp                         1           1
 mean and primary                          1           1
@@ -393,10 +394,10 @@ image write                               1           1
 **total**                                 **19**      **20**
 ========================================  ==========  ==========
 
-Each column's two results are added as they arrive, the east column's in the
-east strip. The east partial sum then crosses the horizontal channel in a
-cycle of its own, the west one waits a cycle for it, and the two are added in
-the next. Each interpolation takes two stages because its 16 x 8
+The west column's two results are registered at the partition pins and
+added in the next cycle. The east strip adds its column's results as they
+arrive, and that partial sum crosses the horizontal channel in a cycle of its
+own, so the two partial sums meet in the same cycle. Each interpolation takes two stages because its 16 x 8
 product alone fills a clock period at SS. The bound is 20 cycles, and the
 results of a group reach every image long before the next group loads its center row.
 

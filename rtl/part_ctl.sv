@@ -319,7 +319,17 @@ module part_ctl #(
     else if (!fetch_done && !fetch_allowed)
       fetch_held <= 1'b1;
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The checks start at the first reset, since a random start state means
+  // nothing until then.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
                    state == RUN && row_start && !fetch_done |-> fetch_held);
 
   // ---------------------------------------------------------------------------

@@ -254,9 +254,19 @@ module part_img #(
   // Checks
   // ---------------------------------------------------------------------------
 
+  // The checks start at the first reset, since a random start state means
+  // nothing until then.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+
   // A read-ahead word must be back before the stream reaches it.
   for (genvar b = 0; b < 4; b++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
                      !(img_valid && !img_init && in_bank == 2'(b) &&
                        (refill_pending[b] || refill_pipe[0][b] || refill_pipe[1][b] ||
                         refill_pipe[2][b])));

@@ -195,13 +195,13 @@ module sce_sum (
   // Result sum
   // ---------------------------------------------------------------------------
 
-  // The west pair is added on arrival, as the east strip adds its own. The
-  // east partial sum then takes a cycle of its own to cross the channel from
-  // the east strip, while the west one waits a cycle for it, and the two
-  // meet in the cycle after.
+  // The west pair is registered at the partition pins and added in the next
+  // cycle. The east strip adds its pair on arrival, and that sum crosses the
+  // channel in a cycle of its own, so both reach the final adder together.
   logic        west_valid;
   logic [11:0] west_index;
-  logic [40:0] west_sum;
+  logic [39:0] west_res0;
+  logic [39:0] west_res2;
 
   always_ff @(posedge clk)
     if (!rst_n)
@@ -212,12 +212,13 @@ module sce_sum (
   always_ff @(posedge clk)
     if (res_valid) begin
       west_index <= res_index;
-      west_sum   <= {res_data0[39], res_data0} + {res_data2[39], res_data2};
+      west_res0  <= res_data0;
+      west_res2  <= res_data2;
     end
 
   logic        pair_valid;
   logic [11:0] pair_index;
-  logic [40:0] west_sum_q;
+  logic [40:0] west_sum;
   logic [40:0] east_sum_q;
 
   always_ff @(posedge clk)
@@ -229,7 +230,7 @@ module sce_sum (
   always_ff @(posedge clk)
     if (west_valid) begin
       pair_index <= west_index;
-      west_sum_q <= west_sum;
+      west_sum   <= {west_res0[39], west_res0} + {west_res2[39], west_res2};
       east_sum_q <= east_sum;
     end
 
@@ -246,7 +247,7 @@ module sce_sum (
   always_ff @(posedge clk)
     if (pair_valid) begin
       total_index <= pair_index;
-      total       <= {west_sum_q[40], west_sum_q} + {east_sum_q[40], east_sum_q};
+      total       <= {west_sum[40], west_sum} + {east_sum_q[40], east_sum_q};
     end
 
   // ---------------------------------------------------------------------------
