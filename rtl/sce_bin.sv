@@ -141,14 +141,21 @@ module sce_bin (
   logic [127:0] a_select;
 
   // The column select is decoded on entry, so the accumulator read is a
-  // plain AND-OR in the next stage.
-  always_ff @(posedge clk)
-    if (beat_valid) begin
-      a_select <= 128'(1) << beat_number[6:0];
-      a_data   <= (state == FILL) ? '0 : det_data;
-      a_beat <= beat_number;
-      a_end  <= beat_end;
-    end
+  // plain AND-OR in the next stage. These registers load in every cycle and
+  // only a_valid tells a beat, so they take the beat's number from the
+  // registers alone: whenever a beat is taken it equals beat_number, and
+  // det_valid drives neither an enable nor the decode of their 300 bits (run
+  // r28: det_valid to a_select -73 ps at global route).
+  logic [13:0] entry_number;
+
+  assign entry_number = (state == IDLE) ? '0 : count;
+
+  always_ff @(posedge clk) begin
+    a_select <= 128'(1) << entry_number[6:0];
+    a_data   <= (state == FILL) ? '0 : det_data;
+    a_beat   <= entry_number;
+    a_end    <= entry_number == LAST_BEAT;
+  end
 
   // ---------------------------------------------------------------------------
   // Pair sums and accumulator read
@@ -279,5 +286,17 @@ module sce_bin (
     bank_pipe <= {bank_pipe[2:0], bank};
 
   assign wr_bank = bank_pipe[3];
+
+  // The input registers' beat number is the taken beat's.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+                   beat_valid |-> (entry_number == beat_number) && ((entry_number == LAST_BEAT) == beat_end));
 
 endmodule

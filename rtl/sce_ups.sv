@@ -528,8 +528,20 @@ module sce_ups (
   // as the assertion below checks, without a path from the BIST controllers.
   logic         out_mute_q;
 
+  // Every next value is formed from registers ahead of out_ready, which then
+  // only selects, as it arrives late in its 50% input budget.
+  logic         out_any;
+  logic [3:0]   out_rd_next;
+  logic [3:0]   out_cnt_keep;
+  logic [3:0]   out_cnt_less;
+
+  assign out_any      = out_cnt != '0;
+  assign out_rd_next  = (out_rd == 4'(OUT_DEPTH - 1)) ? '0 : out_rd + 4'd1;
+  assign out_cnt_keep = out_cnt + 4'(s6_valid);
+  assign out_cnt_less = out_cnt_keep - 4'd1;
+
   assign out_taken = out_valid && out_ready;
-  assign out_load  = (out_cnt != '0) && (!out_valid_q || out_ready);
+  assign out_load  = out_any && (!out_valid_q || out_ready);
   assign out_valid = out_valid_q && core_rst_n && !out_mute_q;
 
   always_ff @(posedge clk)
@@ -548,8 +560,8 @@ module sce_ups (
       if (s6_valid)
         out_wr <= (out_wr == 4'(OUT_DEPTH - 1)) ? '0 : out_wr + 4'd1;
       if (out_load)
-        out_rd <= (out_rd == 4'(OUT_DEPTH - 1)) ? '0 : out_rd + 4'd1;
-      out_cnt <= out_cnt + 4'(s6_valid) - 4'(out_load);
+        out_rd <= out_rd_next;
+      out_cnt <= out_load ? out_cnt_less : out_cnt_keep;
       if (out_load)
         out_valid_q <= 1'b1;
       else if (out_ready)
