@@ -22,8 +22,16 @@ set_false_path -to [get_pins scan_lockup_*/D]
 # whose view carries the same unconditioned setup arc as SI.
 set_false_path -to [get_pins u_part*/scan_in*]
 
-# A chain's last flop reaches scan_out only as shift data, and scan_in
-# reaches only the first element of its chain, so both ports are timed in
-# scan shift mode alone.
+# A chain's last flop reaches scan_out only as shift data, so the port is
+# timed in scan shift mode alone.
 set_false_path -to [get_ports scan_out*]
-set_false_path -from [get_ports scan_in*]
+
+# scan_in reaches only the first element of its chain, which takes it in
+# scan shift mode alone. Where that element is clocked by fab_clk, the path
+# is a crossing from core_clk all the same, and keeps a bound. The port's
+# delay counts from the mean clock arrival at the registers, some 740 ps at
+# SS with the late derate, which the bound takes in as data delay. Three core
+# periods hold that, the port's own budget and up to 400 ps of repeaters to
+# the chain's first element (run r28 missed two periods by 23 ps).
+set_max_delay -ignore_clock_latency [expr {3 * 675.0}] -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]

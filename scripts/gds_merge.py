@@ -62,16 +62,25 @@ def fix_blocks(layout, top, def_file, lef_files, names):
     # DEF orientation: KLayout angle and mirror, and the outline's share of
     # the location shift (x, y)
     turns = {"N": (0.0, False, 0, 0), "FN": (180.0, True, 1, 0), "FS": (0.0, True, 0, 1), "S": (180.0, False, 1, 1)}
+    # A copy is matched to the nearest free placement of the same
+    # orientation: with the outline left out, a mirrored copy can land nearer
+    # to another copy's place than to its own.
     fixed = 0
+    free = dict(placed)
     for name in names:
         cell = layout.cell(name)
         width, height = sizes[name]
         for inst in list(top.each_inst()):
             if inst.cell_index != cell.cell_index():
                 continue
-            here = inst.dcplx_trans.disp
-            key = min(placed, key=lambda k: (k[0] != name, abs(k[1] - here.x) + abs(k[2] - here.y)))
-            orient = placed[key]
+            here = inst.dcplx_trans
+            own = [k for k in free if k[0] == name]
+            alike = [k for k in own if free[k] in turns and
+                     abs(turns[free[k]][0] - here.angle) < 1e-6 and turns[free[k]][1] == here.is_mirror()]
+            if not (alike or own):
+                sys.exit(f"gds_merge: no placement left for a copy of {name}")
+            key = min(alike or own, key=lambda k: abs(k[1] - here.disp.x) + abs(k[2] - here.disp.y))
+            orient = free.pop(key)
             if orient not in turns:
                 sys.exit(f"gds_merge: orientation {orient} of a {name} is not handled")
             angle, mirror, add_x, add_y = turns[orient]

@@ -7,6 +7,11 @@ source $::env(FLOW_DIR)/$::env(LEVEL)/settings.tcl
 
 set timing_corners {SS FF}
 set sdc_files [list $::env(SDC) $::env(SCAN_SDC)]
+
+# A level may build its tree with the modes of the later stages loaded
+# (clocks propagated, shift beside func), as modes_before_tree in its
+# settings says.
+if {[info exists modes_before_tree] && $modes_before_tree} { set ::clock_tree_built 1 }
 open_stage 6_detail_place $macro_views $sdc_files
 
 # Tree

@@ -302,7 +302,14 @@ set out_high [expr {$y_middle + $out_pin_window / 2}]
 set_io_pin_constraint -pin_names [get_ports det_*] -region left:$half-[expr {$half + $stream_pin_window}]
 set_io_pin_constraint -pin_names [get_ports rep_*] -region left:[expr {$half - $stream_pin_window}]-$half
 set_io_pin_constraint -pin_names [get_ports out_*] -region right:$out_low-$out_high
-set_io_pin_constraint -pin_names [get_ports {ahb_* fab_irq tap_* scan_in* scan_en scan_mode core_* fab_clk fab_rst_n}] \
+# core_clk enters below the vertical channel, so that the tree's trunk climbs
+# it to the middle of the die and reaches the column and the east strip alike.
+# From the south-west corner (run r26) the east strip's branch was wire-bound:
+# 47 ps early at SS and 20 ps late at FF against the mean, which broke the
+# output stream's setup at SS and its input hold at FF.
+set clock_x [expr {[dict get $column_x east] - $channel_x / 2}]
+set_io_pin_constraint -pin_names [get_ports core_clk] -region bottom:[expr {$clock_x - 2}]-[expr {$clock_x + 2}]
+set_io_pin_constraint -pin_names [get_ports {ahb_* fab_irq tap_* scan_in* scan_en scan_mode core_rst_n fab_clk fab_rst_n}] \
   -region bottom:0-$west_end
 set_io_pin_constraint -pin_names [get_ports scan_out*] -region bottom:$east_beg-$die_width
 place_pins -hor_layers $side_pin_layer -ver_layers $south_pin_layer -exclude top:*

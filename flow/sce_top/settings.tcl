@@ -20,10 +20,15 @@ set macro_views [list \
 set core_margin     1.08
 set channel         12.0
 
-# Strip widths follow from the cells of each strip at this utilization.
-set target_util     0.62
+# Strip widths follow from the cells of each strip at this utilization. At
+# 0.62 the tree found no room for its leaf buffers beside the fences (run
+# r25: slew 97 ps at the registers, no room for hold cells).
+set target_util     0.55
 set column_min      14.0
-set fence_min       5.0
+# The west unit's fence takes the repair buffers of the partition pins and
+# of the west adder; at 5 um it overflowed once the adder moved into it
+# (run r27, 867 sites short).
+set fence_min       10.0
 set east_strip_min  20.0
 
 # Fence bands about the horizontal channel: the partitions' pins lie within
@@ -85,17 +90,23 @@ set m7_width        0.544
 set m7_spacing      0.544
 set m7_pitch        10.8
 set m7_offset       2.0
-set m8_width        1.6
-set m8_spacing      1.6
-set m8_pitch        10.8
+# M8 and M9 carry no signals at the top. In the kit's resistances they are
+# about 0.35 ohm a square, so both run near their widest (2 um) and as dense
+# as wide-metal spacing (1 um) lets them: run r23's grid, with M8 pairs every
+# 10.8 um and M9 pairs only under the bump columns, dropped 3.96%.
+set m8_width        1.92
+set m8_spacing      1.08
+set m8_pitch        6.0
 set m8_offset       2.0
-set m9_width        1.6
+set m9_width        1.92
 
 # Bumps: VDD and VSS alternate on the pitch. Each bump's pad lies over one
-# M9 strap of its own net, so M9 runs in VDD/VSS pairs under every column.
+# M9 strap of its own net, so M9 runs in VDD/VSS pairs under every column,
+# and seven more pairs stand between each two columns.
 set bump_pitch      50.0
 set bump_pad        16.0
-set bump_pair_gap   4.4
+set bump_pair_gap   1.2
+set m9_pitch        [expr {$bump_pitch / 8}]
 
 # ---------------------------------------------------------------------------
 # Scan
@@ -132,6 +143,18 @@ set util_limits     {row 0.0 0.75}
 set macro_pattern   fakeram7_*
 set clock_pin       clk
 set clock_layer     M5
+# The synchronized core reset and the handshake outputs that it gates
+set reset_register   {u_core_rst.stage2_q*}
+set reset_ports      {det_ready rep_ready out_valid}
+set isolation_buffer BUFx4f_ASAP7_75t_R
+
+# With only ideal clocks and the func mode loaded, the tree set the output
+# stage's registers 48 ps after the mean arrival (run r27), past the port
+# skew limit, and the input paths then took hold buffers that broke setup.
+# Built with the sign-off modes loaded, the port registers stay within
+# -4 to +9 ps of the mean at SS.
+set modes_before_tree 1
+
 set clock_max_skew  25.0
 set clock_max_slew  45.0
 
