@@ -246,6 +246,86 @@ of the runs that decided something follow the table.
      - allowed
      - 47
      - 10,585
+   * - r24
+     - sce_top
+     - 8af167b
+     - clock tree, stopped
+     - -134.7
+     - -38.45
+     - -14.1
+     - -
+     - -
+     - 9,806
+   * - r25
+     - sce_top
+     - 8af167b
+     - clock tree, stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - r26
+     - sce_top
+     - 8af167b
+     - routed, GDS
+     - -260.0
+     - -59.47
+     - -0.9
+     - 2 cells
+     - 0
+     - 9,945
+   * - r27
+     - sce_top
+     - 6426c4f
+     - clock tree, stopped
+     - -85.1
+     - -29.29
+     - -106.9
+     - -
+     - -
+     - 9,865
+   * - r28
+     - sce_top
+     - 6426c4f
+     - routed, GDS
+     - -76.1
+     - -6.85
+     - +5.7
+     - -
+     - 0
+     - 10,837
+   * - r29
+     - sce_top
+     - c92ec94
+     - clock tree, stopped
+     - -84.4
+     - -
+     - -14.5
+     - -
+     - -
+     - -
+   * - r30
+     - sce_top
+     - c1324c3
+     - routed, GDS
+     - -101.4
+     - -5.92
+     - +4.4
+     - -
+     - 0
+     - 10,733
+   * - r31
+     - sce_top
+     - c1324c3
+     - routed, GDS
+     - -101.4
+     - -5.92
+     - +4.4
+     - -
+     - 0
+     - 10,733
 
 Hold, overflow and DRC count are empty until the clock tree and routing have
 run. From run 16 on, slack and hold are the flow's own figures at its last
@@ -253,4 +333,5 @@ stage over the func and shift modes at SS and FF, the DRC count is the
 router's, and area is the standard-cell area without fillers. Sign-off's own
 figures of the last runs stand in the records. The records are
 ``r02_part_lanes32.rst``, ``r04_top_fences.rst``, ``r09_top_streams.rst``,
-``r10_top_column.rst``, ``r14_top_reset.rst`` and ``r15_route.rst``.
+``r10_top_column.rst``, ``r14_top_reset.rst``, ``r15_route.rst`` and
+``r24_top_close.rst``.

@@ -18,20 +18,20 @@ sce_part,synth_cells,47432
 sce_part,timed_endpoints,45075
 sce_part,wire_length_um,275369
 sce_top,bench_bist_cycles,21985
-sce_top,bench_cycles,203112
-sce_top,bench_peak_end_ns,74712
-sce_top,bench_peak_start_ns,63745
-sce_top,bench_view_cycles,45658
-sce_top,cell_area_um2,10585.4
-sce_top,core_area_um2,133399
-sce_top,die_area_um2,135002
-sce_top,excepted_endpoints,88016
-sce_top,exceptions,58
-sce_top,hold_slack_ns,0.003465
-sce_top,max_delays_ns,5.675
+sce_top,bench_cycles,203115
+sce_top,bench_peak_end_ns,74713
+sce_top,bench_peak_start_ns,63746
+sce_top,bench_view_cycles,45659
+sce_top,cell_area_um2,10541.2
+sce_top,core_area_um2,136721
+sce_top,die_area_um2,138337
+sce_top,excepted_endpoints,89750
+sce_top,exceptions,59
+sce_top,hold_slack_ns,0.003549
+sce_top,max_delays_ns,7.7
 sce_top,period_ns,0.675
-sce_top,power_mw,335.4
-sce_top,setup_slack_ns,-0.294666
-sce_top,synth_cells,48592
-sce_top,timed_endpoints,117088
-sce_top,wire_length_um,643272
+sce_top,power_mw,335.691
+sce_top,setup_slack_ns,-0.10817
+sce_top,synth_cells,49429
+sce_top,timed_endpoints,119304
+sce_top,wire_length_um,608616

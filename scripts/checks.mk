@@ -70,8 +70,9 @@ FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mod
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_session,$(mode),$(corner)))))
 
 # The sessions are independent, each a single-threaded timer with the whole
-# design loaded, and run side by side.
-FLAT_JOBS ?= 4
+# design loaded (3.5 GB, 7 minutes at FF and 15 at SS), and all run side by
+# side.
+FLAT_JOBS ?= 8
 
 flat-timing-sessions: $(foreach run,$(FLAT_RUNS),$(FLAT_OUT)/$(run).rc)
 

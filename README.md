@@ -12,70 +12,75 @@ an IEEE 1149.1 TAP.
 
 ## Status
 
-Both levels are built at full size (LANES = 32, all 28 SRAMs) from RTL to a
-routed, filled layout and GDS, and the whole sign-off has been run on each in
-all four modes. **The partition `sce_part` is signed off (SIGNOFF PASS). The
-top `sce_top` is not**: its open items stand in `signoff/pending` and below.
-RTL freeze is not declared yet, because the top's setup misses call for one
-more RTL change (below). Figures come from commit `4424d8b` and its
-successors, each from the run named; runs/runs.rst has the table of runs and
-runs/r15_route.rst the record of the routing runs.
+Both levels are built at full size (all 28 SRAMs) from RTL to a routed,
+filled layout and GDS, and the whole sign-off has been run on each in all
+four modes. **The partition `sce_part` is signed off (SIGNOFF PASS). The top
+`sce_top` is not**: setup at SS misses by 108 ps on wires across the
+horizontal channel, and two `tool:` rows stand; signoff/pending has each.
+**RTL freeze is declared at commit `c92ec94`** (below). Figures come from
+the layout runs r30 (top, commit `c1324c3` with the RTL of `c92ec94`) and
+the partition built with it, each from the run named; runs/runs.rst has the
+table of runs, and runs/r24_top_close.rst the record of the last top runs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| View cycles at three passes | at most 77,000 | 45,658 | top bench `+test=workload` |
+| View cycles at three passes | at most 77,000 | 45,659 | top bench `+test=workload` |
 | BIST of 28 macros through the TAP | under 50,000 core cycles | 21,985 on the routed netlists of both levels | `make netlist-bist` |
-| Partition cells | ceiling 132,000 | 47,314 logic cells | partition sign-off run |
-| Top cells of its own | ceiling 70,000 | 48,592 synthesized | top sign-off run |
-| SLVT share | at most 32% | 5.8% partition, 5.8% top (placed) | `make check-layout` |
-| Partition setup and hold, every mode and corner | met | +24.2 ps setup (func, SS), +12.3 ps hold (shift, FF) | partition sign-off run |
+| Partition cells | ceiling 132,000 | 47,432 synthesized | partition sign-off run |
+| Top cells of its own | ceiling 70,000 | 49,429 synthesized | top sign-off run of r30 |
+| Partition setup and hold, every mode and corner | met | +24.2 ps setup (SS), +12.3 ps hold (FF) | partition sign-off run |
 | Partition IR drop | at most 0.3% | 0.17% | partition sign-off run |
-| Top placed WNS at SS | -34 ps or better | -26.3 ps | runs/r15, run r23 |
-| Top setup at SS, routed | met | -294.7 ps (open) | top sign-off runs 1 and 2 |
-| Top hold, routed | met | +3.5 ps | top sign-off run 1 |
-| Top IR drop | at most 2.1% | 3.96% (open) | top sign-off run 1 |
+| Top setup at SS, routed | met | -108.2 ps, 159 of 29,607 endpoints (open) | top sign-off run of r30 |
+| Top hold, routed | met | +3.5 ps, every mode and corner | top sign-off run of r30 |
+| Top IR drop | at most 2.1% | 1.60% (10.1 mV), from 3.96% | top sign-off run of r30 |
+| Top port skew | 5% of the period (33.75 ps) | 25.1 ps | top sign-off run of r30 |
+| Top router markers, DRC, LVS | none | none | top sign-off run of r30 |
 | Partition outline | 1.4:1, 62% start | 119.0 x 166.9 um (1.402), 62.0% | `make check-layout` |
-| Scan chains | 16 a level, within 3% of mean | 542-543 (partition), channels of 3,054 through the top | `make scan-flush` |
-| Lockup latches | at every clock or partition crossing | 96 DLLx1 at the top | `make check-layout` |
+| Scan chains | 16 a level, within 3% of mean | 542-543 (partition), channels of 3,071 through the top | `make scan-flush` |
 | Line and branch coverage | 90% | 99.0% / 98.0% partition, 99.4% / 98.2% top | sign-off runs |
 
-What passes: the partition's whole sign-off (28 checks, SIGNOFF PASS, figures
-recorded in runs/signoff.csv), and at the top in its second full run lock,
-design, bench, coverage, size, structure, placement, crossings, grid,
-electrical, gate simulation, parasitics, corners, power and macros. The own
-runs pass too: the scan flush of every chain and channel on the routed
-netlists, BIST of all 28 macros through the TAP on the routed netlists (and its fault
-run), the four-state check on the routed netlists, the own layout checks,
-and the equivalence of the routed partition netlist with its RTL.
+What passes: the partition's whole sign-off (28 checks), and at the top
+every check but slack, equiv and rtl (runs/signoff.csv has the figures,
+runs/signoff_sce_top.txt an excerpt). The own runs pass too: the scan flush
+of every chain and channel, BIST of all 28 macros through the TAP with its
+fault run, and the four-state check, all on the routed netlists, the
+equivalence of each level's layout netlist with its RTL (`make eqcheck-final`),
+the own layout checks (`make check-layout`) and the sum of both levels' static
+drops, 1.78% against 2.4% (`make ir-sum`).
 
-What is open at the top, each with its cause (signoff/pending gives the
-figures):
+What is open at the top (signoff/pending gives the figures):
 
-- Setup at SS misses by up to 295 ps. The worst path starts at `out_ready`,
-  which enters at the east edge and is used by the output stage's reservation
-  logic in the west logic column, across the die within its 50% input budget.
-  The fix is in the RTL: register `out_ready` in the east strip and give the
-  output a skid buffer. The clock tree also spreads the top's registers by
-  about 150 ps, because it balances them against the partitions' insertion
-  delay (39 port registers beyond the 5% port-skew limit).
-- IR drop 3.96% against 2.1%, peaking over `u_part3`: the top's M7 straps
-  feeding the partitions' M6 pins need a denser grid.
-- 19 router rule markers around the table macros in the logic column, left by
-  the congested channel mouth, and 16 shorts that LVS sees there.
-- The equivalence of the top's routed netlist (`eqcheck-final-top` and
-  sign-off's equiv and rtl checks) differs at the partitions' scan inputs,
-  which the stitching rewires. The sign-off configuration can exempt only
-  ports, so this stands as a `tool:` row; no own proof stands in yet.
-- The crossings between core_clk and fab_clk through scan inputs have no
-  bound in the at-speed modes since `scan_in` was cut from them.
-- Flat timing of the top with the four partitions (`make flat-timing`) has
-  been run only on the placed netlists, and the IR sum only on generated
-  inputs.
+- Setup at SS misses by 108 ps. Every failing path is a wire across the
+  horizontal channel between two registers (for example the broadcast from
+  `u_rwt.img_weight` to `u_east.east_weight`, and the output beats from
+  `u_ups.s6_beat` to the queue in the east strip). Each already has a cycle
+  of its own; the repair strings up to 20 small buffers along them for the
+  slew that switching neighbours leave. The broadcast is a stage of the
+  reweighting loop, which is at its bound of 20 stages, so the fix is in the
+  channel's repeaters, not in the RTL.
+- `tool:` sign-off's equiv and rtl checks compare the partitions' `scan_in`
+  pins, which the stitching rewires at the top, as macro inputs, and
+  `[[inserted]]` takes only ports. `eqcheck-final-top` stands in: it wires
+  these pins as the RTL does and proves the top's layout netlist equal to
+  its RTL.
+- Flat timing of the top with its four partitions (`make flat-timing`) fails
+  setup at SS in func, capture and bist by the same 107.6 ps on the same
+  channel wires; it meets hold in every mode and corner, and the paths across
+  a partition boundary keep +15.0 ps of setup and +46.6 ps of hold.
+- The whole CI (`.ci/run`, with the layout and both sign-off runs) has not run
+  from a clean clone since these changes. Each of its steps was run on its
+  own on the RTL and layouts above, with the results given here (flat timing
+  as its one failing step); the last CI on record ran out of its 180 minutes,
+  and the RTL steps now run beside the layout and flat timing runs its eight
+  sessions at once to fit.
 
-The top's second full run ends SIGNOFF FAIL with 20 checks passed (mutants,
-levels, sdc and exceptions among them) and equiv, rtl, routing, ir, drc, lvs,
-slack, clocks and constrained failed, each in signoff/pending; its figures
-are recorded in runs/signoff.csv.
+RTL freeze: the RTL of commit `c92ec94` is frozen. Its last changes came from
+the layout and sign-off runs of this landing (output handshake and BIST hold
+in the east strip, the east partial sum's own cycle, the west pair registered
+at the pins, stream inputs reaching their registers through selects alone,
+and the partition's checks waiting for a reset); the setup that remains open
+is not one that an RTL change can mend. After freeze, an RTL change needs a
+reason from a report, a review or a failing test, written in its commit.
 
 ## Layout of the repository
 
@@ -106,8 +111,8 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the model's self-checks, the unit benches, both testbenches with
-coverage and mutants through `signoff`, the four-state reset simulation,
-synthesis and equivalence of both levels, the layout of both levels to GDS,
+coverage and mutants through `signoff` and the four-state reset simulation
+in a lane of their own beside the rest, and in the main lane synthesis and equivalence of both levels, the layout of both levels to GDS,
 `signoff --early` on each placed design, the floorplan and scan check, the
 flow gate, and then the sign-off steps that `make signoff` runs alone: the
 whole `signoff run` of the partition and then of the top, flat timing of the
