@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. r24_top_close.rst : top runs 24 to 31, closing the top
+.. r24_top_close.rst : top runs 24 to 32, closing the top
 .. ===========================================================================
 
 =====================================================
-Runs 24 to 31: the top's setup, tree, grid and checks
+Runs 24 to 32: the top's setup, tree, grid and checks
 =====================================================
 
 1 Starting point
@@ -43,6 +43,8 @@ r30    the binning's input registers take the beat         routed, no router mar
        number from registers alone (RTL)                   hold +4.4 ps; whole sign-off (section 5)
 r31    r30 with wide rules for long late nets              routed equal to r30 to the picosecond
                                                           (-101.4 ps): no effect; not kept
+r32    r30 from the tree on, with the repair choosing      global route -453 ps; stopped, not kept
+       among all buffers (no pruning)
 =====  =================================================  ==================================================
 
 =====  =================================================  ==================================================
@@ -116,4 +118,5 @@ the slew that switching neighbours leave (RSZ-9972), some 650 ps for 280 um;
 detailed route's repair brings the worst to -101 ps. The broadcast into the
 east pair is a stage of the reweighting loop, which is at its bound of 20, so
 no register can be added on it: the repeaters of the channel are the fix.
-Rules that keep the next tracks free for long late nets (r31) changed nothing.
+Rules that keep the next tracks free for long late nets (r31) changed nothing,
+and a repair free to choose any buffer (r32) made global route worse.

@@ -326,6 +326,16 @@ of the runs that decided something follow the table.
      - -
      - 0
      - 10,733
+   * - r32
+     - sce_top
+     - c1324c3
+     - global route, stopped
+     - -453.0
+     - -55.54
+     - -1.3
+     - -
+     - -
+     - -
 
 Hold, overflow and DRC count are empty until the clock tree and routing have
 run. From run 16 on, slack and hold are the flow's own figures at its last

@@ -68,9 +68,11 @@ What is open at the top (signoff/pending gives the figures):
   channel wires; it meets hold in every mode and corner, and the paths across
   a partition boundary keep +15.0 ps of setup and +46.6 ps of hold.
 - The whole CI (`.ci/run`, with the layout and both sign-off runs) has not run
-  from a clean clone since these changes. Each of its steps was run on its
-  own on the RTL and layouts above, with the results given here (flat timing
-  as its one failing step); the last CI on record ran out of its 180 minutes,
+  from a clean clone since these changes. A clean clone without HOME ran its
+  RTL lane (model, unit benches, four-state RTL run, partition bench with
+  coverage and mutants) and synthesis with equivalence, all passing. Each
+  other step was run on its own on the RTL and layouts above, with the
+  results given here (flat timing as its one failing step); the last CI on record ran out of its 180 minutes,
   and the RTL steps now run beside the layout and flat timing runs its eight
   sessions at once to fit.
 
