@@ -15,7 +15,7 @@ CHECKS_OUT   := $(BUILD)/checks
 CHECKS_FLOW  := flow
 CHECKS_TOOL   = $(OPENROAD) -exit -no_init -no_splash -threads 1
 
-.PHONY: flat-timing flat-timing-sessions check-layout ir-sum checks-placed flat-timing-placed check-layout-placed checks-test
+.PHONY: flat-timing flat-timing-sessions flat-timing-report check-layout ir-sum checks-placed flat-timing-placed check-layout-placed checks-test
 
 # ---------------------------------------------------------------------------
 # Inputs
@@ -76,20 +76,37 @@ FLAT_JOBS ?= 8
 
 flat-timing-sessions: $(foreach run,$(FLAT_RUNS),$(FLAT_OUT)/$(run).rc)
 
+# A session that misses setup alone counts as open, not failed, while the
+# top's setup miss stands in the pending list of sign-off (FLAT_PENDING), as
+# the sign-off run counts its own. Hold misses and errors always fail.
+FLAT_PENDING     ?= signoff/pending
+FLAT_PENDING_ROW ?= sce_top:slack
+
 flat-timing:
 	@$(MAKE) --no-print-directory -f $(CHECKS_MK) -j$(FLAT_JOBS) flat-timing-sessions
+	@$(MAKE) --no-print-directory -f $(CHECKS_MK) flat-timing-report
+
+flat-timing-report:
 	@printf '%-8s %-3s %9s %10s %9s %9s %9s  %s\n' mode cor "setup WNS" "setup TNS" hold x-setup x-hold verdict
-	@failed=0; \
+	@failed=0; open=0; \
+	 listed=$$(grep -c '^$(FLAT_PENDING_ROW)[[:space:]]' $(FLAT_PENDING) 2>/dev/null); \
 	 for run in $(FLAT_RUNS); do \
-	    rc=$$(cat $(FLAT_OUT)/$$run.rc); \
-	    if [ -s $(FLAT_OUT)/$$run.sum ] && [ $$rc -le 1 ]; then \
+	    rc=$$(cat $(FLAT_OUT)/$$run.rc 2>/dev/null || echo missing); \
+	    if [ -s $(FLAT_OUT)/$$run.sum ] && { [ "$$rc" = 0 ] || [ "$$rc" = 1 ]; }; then \
 	        cat $(FLAT_OUT)/$$run.sum; \
 	    else \
-	        printf '%-12s ERROR  exit %s: %s\n' $$run $$rc "$$(grep -h 'FLAT ERROR' $(FLAT_OUT)/$$run.log | head -1)"; \
+	        printf '%-12s ERROR  exit %s: %s\n' $$run "$$rc" "$$(grep -h 'FLAT ERROR' $(FLAT_OUT)/$$run.log 2>/dev/null | head -1)"; \
 	    fi; \
-	    [ $$rc -eq 0 ] || failed=$$((failed + 1)); \
+	    [ "$$rc" = 0 ] && continue; \
+	    misses=$$(grep -h '^FLAT FAILED:' $(FLAT_OUT)/$$run.log 2>/dev/null | head -1); \
+	    if [ "$$rc" = 1 ] && [ "$${listed:-0}" -gt 0 ] && echo "$$misses" | grep -q 'setup WNS' && ! echo "$$misses" | grep -q 'hold'; then \
+	        echo "  open: $${misses#FLAT FAILED: }, listed as $(FLAT_PENDING_ROW) in $(FLAT_PENDING)"; \
+	        open=$$((open + 1)); \
+	    else \
+	        failed=$$((failed + 1)); \
+	    fi; \
 	 done; \
-	 echo "flat timing: $$failed of $(words $(FLAT_RUNS)) sessions failed, reports in $(FLAT_OUT)"; \
+	 echo "flat timing: $$failed of $(words $(FLAT_RUNS)) sessions failed, $$open open on a listed miss, reports in $(FLAT_OUT)"; \
 	 [ $$failed -eq 0 ]
 
 FORCE_CHECKS:

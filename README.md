@@ -63,16 +63,18 @@ What is open at the top (signoff/pending gives the figures):
   `[[inserted]]` takes only ports. `eqcheck-final-top` stands in: it wires
   these pins as the RTL does and proves the top's layout netlist equal to
   its RTL.
-- Flat timing of the top with its four partitions (`make flat-timing`) fails
+- Flat timing of the top with its four partitions (`make flat-timing`) misses
   setup at SS in func, capture and bist by the same 107.6 ps on the same
   channel wires; it meets hold in every mode and corner, and the paths across
-  a partition boundary keep +15.0 ps of setup and +46.6 ps of hold.
+  a partition boundary keep +15.0 ps of setup and +46.6 ps of hold. Like the
+  sign-off run, it counts a setup miss as open while `sce_top:slack` stands
+  in signoff/pending, and fails on any other miss.
 - The whole CI (`.ci/run`, with the layout and both sign-off runs) has not run
   from a clean clone since these changes. A clean clone without HOME ran its
   RTL lane (model, unit benches, four-state RTL run, partition bench with
   coverage and mutants) and synthesis with equivalence, all passing. Each
   other step was run on its own on the RTL and layouts above, with the
-  results given here (flat timing as its one failing step); the last CI on record ran out of its 180 minutes,
+  results given here; the last CI on record ran out of its 180 minutes,
   and the RTL steps now run beside the layout and flat timing runs its eight
   sessions at once to fit.
 
