@@ -57,7 +57,9 @@ sce_top_NETLIST  := $(BUILD)/sce_top/synth/sce_top.v
 sce_top_SDC      := constraints/sce_top.func.sdc
 sce_top_SCAN     := constraints/sce_top.scan.sdc
 sce_top_SHIFT    := constraints/sce_top.shift.sdc
-sce_top_ENV       = PART_VIEWS=$(BUILD)/sce_part/views PART_CHAINS=$(BUILD)/sce_part/scan/chains.txt
+sce_top_CAPTURE  := constraints/sce_top.capture.sdc
+sce_top_ENV       = PART_VIEWS=$(BUILD)/sce_part/views PART_CHAINS=$(BUILD)/sce_part/scan/chains.txt \
+                    CAPTURE_SDC=$(sce_top_CAPTURE)
 sce_top_VIEWS    := $(BUILD)/sce_part/views/sce_part.lef $(foreach corner,SS TT FF,$(BUILD)/sce_part/views/sce_part_$(corner).lib)
 sce_top_CHAINS   := $(BUILD)/sce_part/scan/chains.txt
 
@@ -87,10 +89,10 @@ $(eval $(call layout_stage,$(1),3,$(1)/scan_swap,$(call stage_file,$(1),2_pdn)))
 $(eval $(call layout_stage,$(1),4,$(1)/place,$(call stage_file,$(1),3_scan_swap)))
 $(eval $(call layout_stage,$(1),5,$(1)/scan_stitch,$(call stage_file,$(1),4_place) $($(1)_CHAINS)))
 $(eval $(call layout_stage,$(1),6,$(1)/detail_place,$(call stage_file,$(1),5_scan_stitch) $($(1)_SCAN)))
-$(eval $(call layout_stage,$(1),7,common/cts,$(call stage_file,$(1),6_detail_place) $($(1)_SCAN) $($(1)_SHIFT)))
-$(eval $(call layout_stage,$(1),8,common/global_route,$(call stage_file,$(1),7_cts) $($(1)_SCAN) $($(1)_SHIFT)))
-$(eval $(call layout_stage,$(1),9,common/detail_route,$(call stage_file,$(1),8_global_route) $($(1)_SCAN) $($(1)_SHIFT)))
-$(eval $(call layout_stage,$(1),10,common/finish,$(call stage_file,$(1),9_detail_route) $($(1)_SCAN) $($(1)_SHIFT)))
+$(eval $(call layout_stage,$(1),7,common/cts,$(call stage_file,$(1),6_detail_place) $($(1)_SCAN) $($(1)_SHIFT) $($(1)_CAPTURE)))
+$(eval $(call layout_stage,$(1),8,common/global_route,$(call stage_file,$(1),7_cts) $($(1)_SCAN) $($(1)_SHIFT) $($(1)_CAPTURE)))
+$(eval $(call layout_stage,$(1),9,common/detail_route,$(call stage_file,$(1),8_global_route) $($(1)_SCAN) $($(1)_SHIFT) $($(1)_CAPTURE)))
+$(eval $(call layout_stage,$(1),10,common/finish,$(call stage_file,$(1),9_detail_route) $($(1)_SCAN) $($(1)_SHIFT) $($(1)_CAPTURE)))
 endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))

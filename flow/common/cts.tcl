@@ -12,6 +12,7 @@ set sdc_files [list $::env(SDC) $::env(SCAN_SDC)]
 # (clocks propagated, shift beside func), as modes_before_tree in its
 # settings says.
 if {[info exists modes_before_tree] && $modes_before_tree} { set ::clock_tree_built 1 }
+set ::capture_after_tree 1
 open_stage 6_detail_place $macro_views $sdc_files
 
 # Tree
@@ -23,6 +24,7 @@ attach_macro_clocks $macro_clocks
 # Port budgets count from the mean arrival of the registers' clocks, so the
 # constraints are read again now that the tree is built.
 set ::clock_tree_built 1
+set ::capture_after_tree 0
 read_modes $sdc_files
 
 # Repair

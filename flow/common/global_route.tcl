@@ -17,6 +17,21 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Nets that case analysis holds are left out of the repairs above, but
+# sign-off judges their slew in every mode: run r34 left 41 pins of the
+# static pins' nets at up to 499 ps, behind single inverters that setup
+# repair had put there. A level may name its static ports, which are freed
+# for one more repair of slew and load on the global routes, and held low
+# again after it, as the functional mode holds them.
+if {[info exists static_ports] && [llength $static_ports] > 0} {
+  foreach port $static_ports { unset_case_analysis [get_ports $port] }
+  estimate_parasitics -global_routing
+  repair_design -slew_margin $static_slew_margin
+  foreach port $static_ports { set_case_analysis 0 [get_ports $port] }
+  estimate_parasitics -global_routing
+}
+
 adopt_strays $fence_reach
 detailed_placement
 check_placement -verbose

@@ -93,6 +93,24 @@ proc read_modes {sdc_files} {
   }
   set_mode shift
   set_propagated_clock [all_clocks]
+
+  # A level may add scan capture (scan_mode high) as a mode of its own, whose
+  # paths through the test bypasses func cuts: run r34's repair, which did
+  # not see them, left capture 112 ps short at SS behind hold buffers that
+  # the other modes had asked for.
+  # The tree is built without it (cts.tcl sets ::capture_after_tree): built
+  # with capture loaded, run r35's tree set the east strip's port registers
+  # 48 ps after the mean arrival, over the port skew limit.
+  if {[info exists ::env(CAPTURE_SDC)] && $::env(CAPTURE_SDC) ne ""
+      && !([info exists ::capture_after_tree] && $::capture_after_tree)} {
+    foreach sdc [concat [list $::env(CAPTURE_SDC)] [lrange $sdc_files 1 end]] { read_sdc -mode capture $sdc }
+    foreach corner $::timing_corners {
+      set libs [concat [kit_libs $corner] [lmap macro $::macro_views {macro_lib $macro $corner}]]
+      define_scene capture_$corner -mode capture -liberty $libs
+    }
+    set_mode capture
+    set_propagated_clock [all_clocks]
+  }
   set_mode func
 }
 

@@ -158,8 +158,18 @@ set modes_before_tree 1
 set clock_max_skew  25.0
 set clock_max_slew  45.0
 
-set setup_margin    0.0
-set hold_margin     5.0
+# Sign-off of run r34 met hold by 0.45 ps and flat timing missed it by
+# 0.5 ps on the replay stream's port registers, and setup by 0.9 ps on the
+# same registers: both margins leave room for the difference between the
+# flow's extraction and theirs.
+set setup_margin    5.0
+set hold_margin     8.0
+
+# Static pins, which the functional mode holds low: freed for one repair of
+# slew on the global routes (global_route.tcl), with a margin for the
+# difference between estimated and extracted wires.
+set static_ports       {scan_mode scan_en}
+set static_slew_margin 20
 
 # ---------------------------------------------------------------------------
 # Routing
