@@ -15,68 +15,51 @@ an IEEE 1149.1 TAP.
 Both levels are built at full size (all 28 SRAMs) from RTL to a routed,
 filled layout and GDS, and the whole sign-off has been run on each in all
 four modes. **The partition `sce_part` is signed off (SIGNOFF PASS). The top
-`sce_top` is not**: setup at SS misses by 108 ps on wires across the
-horizontal channel, and two `tool:` rows stand; signoff/pending has each.
-**RTL freeze is declared at commit `c92ec94`** (below). Figures come from
-the layout runs r30 (top, commit `c1324c3` with the RTL of `c92ec94`) and
-the partition built with it, each from the run named; runs/runs.rst has the
-table of runs, and runs/r24_top_close.rst the record of the last top runs.
+`sce_top` ends SIGNOFF OPEN**: every check passes but equiv and rtl, which
+stand as `tool:` rows in signoff/pending. Figures come from layout run r36
+(commit `e0a660f`, RTL of `c92ec94`, top sign-off recorded at `8fd5330`) and
+the partition built with it; runs/runs.rst has the table of runs, and
+runs/r33_top_setup.rst the record of runs 33 to 36.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | View cycles at three passes | at most 77,000 | 45,659 | top bench `+test=workload` |
 | BIST of 28 macros through the TAP | under 50,000 core cycles | 21,985 on the routed netlists of both levels | `make netlist-bist` |
 | Partition cells | ceiling 132,000 | 47,432 synthesized | partition sign-off run |
-| Top cells of its own | ceiling 70,000 | 49,429 synthesized | top sign-off run of r30 |
+| Top cells of its own | ceiling 70,000 | 49,429 synthesized | top sign-off run of r36 |
+| Placed WNS at SS | within -34 ps | partition +9.9 ps, top +19.3 ps | flow reports of r36 (6_detail_place) |
 | Partition setup and hold, every mode and corner | met | +24.2 ps setup (SS), +12.3 ps hold (FF) | partition sign-off run |
 | Partition IR drop | at most 0.3% | 0.17% | partition sign-off run |
-| Top setup at SS, routed | met | -108.2 ps, 159 of 29,607 endpoints (open) | top sign-off run of r30 |
-| Top hold, routed | met | +3.5 ps, every mode and corner | top sign-off run of r30 |
-| Top IR drop | at most 2.1% | 1.60% (10.1 mV), from 3.96% | top sign-off run of r30 |
-| Top port skew | 5% of the period (33.75 ps) | 25.1 ps | top sign-off run of r30 |
-| Top router markers, DRC, LVS | none | none | top sign-off run of r30 |
+| Top setup at SS, routed | met | +3.3 ps | top sign-off run of r36 |
+| Top hold, routed | met | +1.3 ps, every mode and corner | top sign-off run of r36 |
+| Top IR drop, port skew, DRC, LVS, electrical | within limits | pass | top sign-off run of r36 |
 | Partition outline | 1.4:1, 62% start | 119.0 x 166.9 um (1.402), 62.0% | `make check-layout` |
 | Scan chains | 16 a level, within 3% of mean | 542-543 (partition), channels of 3,071 through the top | `make scan-flush` |
-| Line and branch coverage | 90% | 99.0% / 98.0% partition, 99.4% / 98.2% top | sign-off runs |
 
 What passes: the partition's whole sign-off (28 checks), and at the top
-every check but slack, equiv and rtl (runs/signoff.csv has the figures,
-runs/signoff_sce_top.txt an excerpt). The own runs pass too: the scan flush
-of every chain and channel, BIST of all 28 macros through the TAP with its
-fault run, and the four-state check, all on the routed netlists, the
-equivalence of each level's layout netlist with its RTL (`make eqcheck-final`),
-the own layout checks (`make check-layout`) and the sum of both levels' static
-drops, 1.78% against 2.4% (`make ir-sum`).
+27 checks, all but equiv and rtl (runs/signoff.csv has the figures). The own
+runs pass on the r36 layouts: the scan flush of every chain and channel,
+BIST of all 28 macros through the TAP with its fault run, the four-state
+check on the routed netlists, `make eqcheck-final` at both levels,
+`make check-layout` and `make ir-sum`.
 
-What is open at the top (signoff/pending gives the figures):
+What is open (signoff/pending gives each row):
 
-- Setup at SS misses by 108 ps. Every failing path is a wire across the
-  horizontal channel between two registers (for example the broadcast from
-  `u_rwt.img_weight` to `u_east.east_weight`, and the output beats from
-  `u_ups.s6_beat` to the queue in the east strip). Each already has a cycle
-  of its own; the repair strings up to 20 small buffers along them for the
-  slew that switching neighbours leave. The broadcast is a stage of the
-  reweighting loop, which is at its bound of 20 stages, so the fix is in the
-  channel's repeaters, not in the RTL.
 - `tool:` sign-off's equiv and rtl checks compare the partitions' `scan_in`
   pins, which the stitching rewires at the top, as macro inputs, and
-  `[[inserted]]` takes only ports. `eqcheck-final-top` stands in: it wires
-  these pins as the RTL does and proves the top's layout netlist equal to
-  its RTL.
-- Flat timing of the top with its four partitions (`make flat-timing`) misses
-  setup at SS in func, capture and bist by the same 107.6 ps on the same
-  channel wires; it meets hold in every mode and corner, and the paths across
-  a partition boundary keep +15.0 ps of setup and +46.6 ps of hold. Like the
-  sign-off run, it counts a setup miss as open while `sce_top:slack` stands
-  in signoff/pending, and fails on any other miss.
-- The whole CI (`.ci/run`, with the layout and both sign-off runs) has not run
-  from a clean clone since these changes. A clean clone without HOME ran its
-  RTL lane (model, unit benches, four-state RTL run, partition bench with
-  coverage and mutants) and synthesis with equivalence, all passing. Each
-  other step was run on its own on the RTL and layouts above, with the
-  results given here; the last CI on record ran out of its 180 minutes,
-  and the RTL steps now run beside the layout and flat timing runs its eight
-  sessions at once to fit.
+  `[[inserted]]` takes only ports (tried again with sign-off 1.6d: a pin
+  pattern there is refused). `eqcheck-final-top` stands in: it wires these
+  pins as the RTL does and proves the top's layout netlist equal to its RTL.
+- Flat timing (`make flat-timing`, own check) misses setup at SS by 3.2 ps on
+  the `det_data` inputs, where sign-off meets them: flat, the port budgets
+  count from the mean clock arrival over every register of the flat netlist,
+  not from sign-off's reference. Listed as `flat:setup`; hold is met in every
+  mode and corner.
+- Crosstalk: the router's buffering against switching neighbours is turned
+  off (tools/README.rst gives why), and sign-off analyses no crosstalk, so
+  crosstalk delay and noise are not measured on this layout.
+- The whole CI from a clean clone has not been run on commits after
+  `7e2342e`; each step was run on the build of this landing.
 
 RTL freeze: the RTL of commit `c92ec94` is frozen. Its last changes came from
 the layout and sign-off runs of this landing (output handshake and BIST hold
