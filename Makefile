@@ -5,7 +5,7 @@
 BUILD   ?= build
 PYTHON  ?= python3
 SIGNOFF ?= signoff
-LANES   ?= 24
+LANES   ?= 32
 
 include tools/tools.mk
 include tools/synth.mk

@@ -279,7 +279,7 @@ def random_case_inputs():
 
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases.")
-    parser.add_argument("--lanes", type=int, default=24)
+    parser.add_argument("--lanes", type=int, default=32)
     parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")
     args = parser.parse_args()
     lanes = args.lanes

@@ -6,7 +6,7 @@ kit = "asap7"
 cells = 132000
 
 [limits]
-# 3% per rail at 1.25 times peak load, shared 2.625% top and 0.375% partition
+# 3% per rail at 1.25 times peak load is 2.4% at peak, shared 2.1% top and 0.3% partition
 ir_drop_pct = 0.3
 
 [routing]
@@ -35,3 +35,8 @@ period_ns = 5.0
 name = "*"
 modes = ["func", "shift", "capture", "bist"]
 uncertainty_ns = [0.008, 0.020]
+
+# Outline at RTL freeze: 62% starting utilization, 1.4:1 (119.0 x 166.9 um)
+[[goal]]
+figure = "die_area_um2"
+max = 19900

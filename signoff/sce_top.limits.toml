@@ -6,7 +6,7 @@ kit = "asap7"
 cells = 70000
 
 [limits]
-# 3% per rail at 1.25 times peak load, shared 2.625% top and 0.375% partition
+# 3% per rail at 1.25 times peak load is 2.4% at peak, shared 2.1% top and 0.3% partition
 ir_drop_pct = 2.1
 
 [routing]
@@ -111,3 +111,9 @@ max = 77000
 [[goal]]
 figure = "bench_bist_cycles"
 max = 50000
+
+# Outline at RTL freeze: four partitions 2x2 with 12 um channels, and the
+# top's own strips
+[[goal]]
+figure = "die_area_um2"
+max = 138400
