@@ -105,7 +105,7 @@ reason = "four-phase bridge: address, data and direction are held from before th
 
 # Scan
 [[inserted]]
-hold   = { scan_en = 0, scan_mode = 0 }
+hold   = { scan_en = 0, scan_mode = 0, "u_part*/scan_in*" = 0 }
 ports  = ["scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; the stitching drives the partitions' scan_in pins from the top's own chain segments, where the RTL chains the partitions directly, and in functional mode (scan_en = 0) a partition reads scan_in nowhere, so these pins are held as the mode has them"
