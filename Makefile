@@ -57,9 +57,16 @@ clean:
 # is open. The steps that need no layout run in a lane of their own beside
 # the layout, and print once the main lane ends. The closing line counts the
 # steps of both.
-CI_SIDE_STEPS ?= model-test unit ci-bench-part ci-bench-top xcheck-rtl
-CI_STEPS      ?= synth eqcheck layout ci-early-part ci-early-top check-floorplan flow-gate \
-                 $(SIGNOFF_STEPS)
+#
+# CI checks what each landing must keep: the testbenches with coverage and
+# mutants at both levels, and the flow at full size through detailed routing
+# at both levels, gated on its placed and routed reports, with the early
+# sign-off of each placed level, the floorplan, the scan chains, and the
+# equivalence of the last netlist of the flow with the RTL. The whole
+# sign-off run of each level and the project's own sign-off scripts run in
+# make signoff alone.
+CI_SIDE_STEPS ?= model-test unit ci-bench-part ci-bench-top xcheck-rtl flow-gate-test
+CI_STEPS      ?= synth eqcheck layout ci-early-part ci-early-top check-floorplan flow-gate scan-flush eqcheck-final
 
 .PHONY: ci ci-lane ci-bench-part ci-bench-top ci-early-part ci-early-top
 

@@ -106,22 +106,41 @@ $(BUILD)/%/pnr/2_pdn.def: $(BUILD)/%/pnr/2_pdn.odb ;
 $(BUILD)/%/scan/chains.txt: $(BUILD)/%/pnr/5_scan_stitch.odb ;
 
 # ---------------------------------------------------------------------------
-# Partition views for the top
+# Views: the partition's for the top, the top's for hand-off
 # ---------------------------------------------------------------------------
 # One session a corner; the LEF comes with the slow view.
 VIEW_CORNERS := SS TT FF
 
-define partition_view
-$(BUILD)/sce_part/views/sce_part_$(1).lib: $(call sums,$(FLOW_DIR)/sce_part/views.tcl $(FLOW_DIR)/sce_part/settings.tcl \
-    $(COMMON_SCRIPTS) $(sce_part_SDC)) $(call stage_file,sce_part,10_finish)
-	@mkdir -p $$(@D) $(BUILD)/sce_part/logs
-	@echo "layout: sce_part view $(1)"
-	@VIEW_CORNER=$(1) $(call level_env,sce_part) $$(call pnr_run,$(BUILD)/sce_part/logs/views_$(1).log,$(FLOW_DIR)/sce_part/views.tcl) \
-	   || { tail -20 $(BUILD)/sce_part/logs/views_$(1).log; exit 1; }
+# $(1) level, $(2) corner
+define level_view
+$(BUILD)/$(1)/views/$(1)_$(2).lib: $(call sums,$(FLOW_DIR)/common/views.tcl $(FLOW_DIR)/$(1)/settings.tcl \
+    $(COMMON_SCRIPTS) $($(1)_SDC) $($(1)_VIEWS)) $(call stage_file,$(1),10_finish)
+	@mkdir -p $$(@D) $(BUILD)/$(1)/logs
+	@echo "layout: $(1) view $(2)"
+	@VIEW_CORNER=$(2) $(call level_env,$(1)) $$(call pnr_run,$(BUILD)/$(1)/logs/views_$(2).log,$(FLOW_DIR)/common/views.tcl) \
+	   || { tail -20 $(BUILD)/$(1)/logs/views_$(2).log; exit 1; }
+$(BUILD)/$(1)/views/$(1)_$(2).spef: $(BUILD)/$(1)/views/$(1)_$(2).lib ;
 endef
 
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call partition_view,$(corner))))
+$(foreach level,$(LAYOUT_LEVELS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call level_view,$(level),$(corner)))))
 $(BUILD)/sce_part/views/sce_part.lef: $(BUILD)/sce_part/views/sce_part_SS.lib ;
+$(BUILD)/sce_top/views/sce_top.lef: $(BUILD)/sce_top/views/sce_top_SS.lib ;
+
+# Hand-off views of the engine: GDS, LEF, a Liberty and a SPEF of each
+# corner, the netlist, and the constraints of each mode
+HANDOFF := $(BUILD)/handoff
+HANDOFF_FILES := $(BUILD)/sce_top/final/sce_top.gds $(BUILD)/sce_top/final/sce_top.v $(BUILD)/sce_top/views/sce_top.lef \
+    $(foreach corner,$(VIEW_CORNERS),$(BUILD)/sce_top/views/sce_top_$(corner).lib $(BUILD)/sce_top/views/sce_top_$(corner).spef)
+HANDOFF_SDC := $(addprefix constraints/sce_top.,func.sdc shift.sdc capture.sdc bist.sdc scan.sdc)
+
+.PHONY: handoff
+handoff: $(HANDOFF_FILES) $(HANDOFF_SDC)
+	@rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF)/sdc
+	@cp $(HANDOFF_FILES) $(HANDOFF)/
+	@cp $(HANDOFF_SDC) $(HANDOFF)/sdc/
+	@cd $(HANDOFF) && sha256sum $(notdir $(HANDOFF_FILES)) $(addprefix sdc/,$(notdir $(HANDOFF_SDC))) > SHA256SUMS
+	@echo "handoff: $(words $(HANDOFF_FILES) $(HANDOFF_SDC)) files in $(HANDOFF)"
 
 # ---------------------------------------------------------------------------
 # Pictures
@@ -190,9 +209,14 @@ $(eval $(call floorplan_check,sce_part,part))
 $(eval $(call floorplan_check,sce_top,top))
 
 # ---------------------------------------------------------------------------
-# Gate of the placement reports
+# Gate of the placed and routed reports
 # ---------------------------------------------------------------------------
 .PHONY: flow-gate
 
 flow-gate:
 	@tclsh scripts/flow_gate.tcl $(BUILD) signoff/pending $(LAYOUT_LEVELS)
+
+# The gate's bars on good and faulty scratch reports
+.PHONY: flow-gate-test
+flow-gate-test:
+	@bash tests/checks/flow_gate_cases.sh $(BUILD)/checks/flow_gate

@@ -1,20 +1,27 @@
 # ===========================================================================
-# flow_gate.tcl : placement reports of each level against the flow's bars
+# flow_gate.tcl : placed and routed reports of each level against the flow's bars
 # ===========================================================================
 #
 # tclsh scripts/flow_gate.tcl BUILD PENDING LEVEL...
 #
-# Reads BUILD/LEVEL/reports/6_detail_place.gate and the stage's log. A miss
-# whose key (flow-LEVEL-ITEM) stands in PENDING is reported as open. Exits 1
-# on any other miss, on a pending row that covers nothing, and when a report
-# cannot be read.
+# Reads BUILD/LEVEL/reports/STAGE.gate and the logs of the stages up to it,
+# for the placed stage (keys flow-LEVEL-ITEM) and the detail-routed stage
+# (keys flow-LEVEL-routed-ITEM). A miss whose key stands in PENDING is
+# reported as open. Exits 1 on any other miss, on a pending row that covers
+# nothing, and when a report or log cannot be read.
 
 if {[llength $argv] < 3} {
   puts stderr "usage: tclsh scripts/flow_gate.tcl BUILD PENDING LEVEL..."
   exit 2
 }
 set levels [lassign $argv build pending_file]
-set stage 6_detail_place
+
+# Each gated stage, the prefix of its keys, and the logs that it covers.
+# Routed, every figure of the report is gated, hold included.
+set stages {
+  6_detail_place {prefix ""        logs {6_detail_place}}
+  9_detail_route {prefix "routed-" logs {6_detail_place 7_cts 8_global_route 9_detail_route}}
+}
 
 # Warnings of the timer for a constraint that names nothing or does nothing
 set unmatched_patterns {
@@ -80,13 +87,14 @@ proc names {figures key} {
 # ---------------------------------------------------------------------------
 # Levels
 # ---------------------------------------------------------------------------
-foreach level $levels {
+proc gate_stage {build level stage prefix logs} {
   set report $build/$level/reports/$stage.gate
-  set log    $build/$level/logs/$stage.log
-  if {![file exists $report] || ![file exists $log]} {
-    verdict flow-$level-report 0 "no $report or $log"
-    continue
+  set key flow-$level-$prefix
+  if {![file exists $report]} {
+    verdict ${key}report 0 "no $report"
+    return
   }
+  set routed [expr {$prefix ne ""}]
   if {[catch {
     set figures [read_figures $report]
     set wns [figure $figures setup_wns_ps]
@@ -94,33 +102,61 @@ foreach level $levels {
     set unconstrained [figure $figures unconstrained_endpoints]
     set macros [figure $figures illegal_macros]
     set supplies [figure $figures unconnected_supply_pins]
-    if {![string is double -strict $wns] || ![string is double -strict $tns]} {
-      error "setup slack '$wns' is not a number"
+    set numbers [list $wns $tns $unconstrained $macros $supplies]
+    if {$routed} {
+      set hold [figure $figures hold_wns_ps]
+      set unrouted [figure $figures unrouted_nets]
+      set violations [figure $figures router_drc_violations]
+      lappend numbers $hold $unrouted $violations
     }
+    foreach number $numbers {
+      if {![string is double -strict $number]} { error "figure '$number' is not a number" }
+    }
+    if {$routed && $violations < 0} { error "the router wrote no violation report" }
   } message]} {
-    verdict flow-$level-report 0 "$report: $message"
-    continue
+    verdict ${key}report 0 "$report: $message"
+    return
   }
 
-  set fh [open $log]
   set unmatched {}
-  foreach line [split [read $fh] \n] {
-    foreach pattern $unmatched_patterns {
-      if {[regexp $pattern $line]} {
-        lappend unmatched [string range $line 0 119]
-        break
+  foreach name $logs {
+    set log $build/$level/logs/$name.log
+    if {![file exists $log]} {
+      verdict ${key}report 0 "no $log"
+      return
+    }
+    set fh [open $log]
+    foreach line [split [read $fh] \n] {
+      foreach pattern $::unmatched_patterns {
+        if {[regexp $pattern $line]} {
+          lappend unmatched "$name: [string range $line 0 119]"
+          break
+        }
       }
     }
+    close $fh
   }
-  close $fh
 
-  verdict flow-$level-setup [expr {$wns >= 0.0}] "WNS $wns ps, TNS $tns ps at SS"
-  verdict flow-$level-unconstrained [expr {$unconstrained == 0}] \
+  verdict ${key}setup [expr {$wns >= 0.0}] "WNS $wns ps, TNS $tns ps at SS after $stage"
+  if {$routed} {
+    verdict ${key}hold [expr {$hold >= 0.0}] "WNS $hold ps after $stage"
+  }
+  verdict ${key}unconstrained [expr {$unconstrained == 0}] \
     "$unconstrained unconstrained endpoints (reports/$stage.unconstrained.txt)"
-  verdict flow-$level-unmatched [expr {[llength $unmatched] == 0}] \
-    "[llength $unmatched] constraints that match nothing[expr {[llength $unmatched] ? ": [lindex $unmatched 0]" : ""}]"
-  verdict flow-$level-macros [expr {$macros == 0}] "$macros illegal macros [names $figures illegal_macros]"
-  verdict flow-$level-supply [expr {$supplies == 0}] "$supplies unconnected supply pins [names $figures unconnected_supply_pins]"
+  verdict ${key}unmatched [expr {[llength $unmatched] == 0}] \
+    "[llength $unmatched] constraints that match nothing in [join $logs {, }][expr {[llength $unmatched] ? ": [lindex $unmatched 0]" : ""}]"
+  verdict ${key}macros [expr {$macros == 0}] "$macros illegal macros [names $figures illegal_macros]"
+  verdict ${key}supply [expr {$supplies == 0}] "$supplies unconnected supply pins [names $figures unconnected_supply_pins]"
+  if {$routed} {
+    verdict ${key}unrouted [expr {$unrouted == 0}] "$unrouted signal nets without wires [names $figures unrouted_nets]"
+    verdict ${key}drc [expr {$violations == 0}] "$violations router DRC violations (reports/9_detail_route.drc)"
+  }
+}
+
+foreach level $levels {
+  dict for {stage how} $stages {
+    gate_stage $build $level $stage [dict get $how prefix] [dict get $how logs]
+  }
 }
 
 # Pending rows of this gate must still cover a miss.

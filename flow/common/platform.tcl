@@ -552,14 +552,49 @@ proc unconnected_supply_pins {} {
   return $open
 }
 
+# Unconstrained endpoints, less the input ports that reach no cell: the
+# timer lists an unread input as an endpoint, though it ends no path. Those
+# are named in the report, and sign-off's [[allow]] lists them.
 proc unconstrained_endpoints {stage} {
   set file $::build_dir/reports/$stage.unconstrained.txt
   check_setup -verbose -unconstrained_endpoints > $file
   set fh [open $file]
   set text [read $fh]
   close $fh
-  if {[regexp {(\d+) unconstrained endpoints?} $text -> count]} { return $count }
-  return 0
+  if {![regexp {(\d+) unconstrained endpoints?} $text -> count]} { return 0 }
+  set unread {}
+  foreach name [lrange [split [string trim $text] \n] 1 end] {
+    set bterm [[ord::get_db_block] findBTerm [string trim $name]]
+    if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT"} { continue }
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} { lappend unread [string trim $name] }
+  }
+  if {[llength $unread]} {
+    set fh [open $file a]
+    puts $fh "Unread inputs, which end no path: $unread"
+    close $fh
+  }
+  return [expr {$count - [llength $unread]}]
+}
+
+# Signal nets of two pins or more that have no wire
+proc unrouted_nets {} {
+  set open {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} { continue }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} { continue }
+    if {[$net getWire] eq "NULL"} { lappend open [$net getName] }
+  }
+  return $open
+}
+
+# Violations in the router's own report, one 'violation type' entry each
+proc router_violations {file} {
+  if {![file exists $file]} { return -1 }
+  set fh [open $file]
+  set count [regexp -all -line {^\s*violation type:} [read $fh]]
+  close $fh
+  return $count
 }
 
 proc report_gate {stage} {
@@ -576,5 +611,11 @@ proc report_gate {stage} {
   puts $fh [format "%-24s %d" unconstrained_endpoints [unconstrained_endpoints $stage]]
   puts $fh [format "%-24s %d %s" illegal_macros [llength $macros] [lrange $macros 0 9]]
   puts $fh [format "%-24s %d %s" unconnected_supply_pins [llength $supplies] [lrange $supplies 0 9]]
+  # Routed stages: nets without wires and the router's violations
+  if {$stage in {9_detail_route 10_finish}} {
+    set open [unrouted_nets]
+    puts $fh [format "%-24s %d %s" unrouted_nets [llength $open] [lrange $open 0 9]]
+    puts $fh [format "%-24s %d" router_drc_violations [router_violations $::build_dir/reports/9_detail_route.drc]]
+  }
   close $fh
 }

@@ -1,9 +1,12 @@
 # ===========================================================================
-# views.tcl : partition abstract and timing view of one corner
+# views.tcl : abstract, timing view and parasitics of one corner, either level
 # ===========================================================================
+#
+# The partition's views serve the top's layout and sign-off; the top's are
+# the engine's hand-off views (make handoff).
 
 source $::env(FLOW_DIR)/common/platform.tcl
-source [file dirname [info script]]/settings.tcl
+source $::env(FLOW_DIR)/$::env(LEVEL)/settings.tcl
 
 # Each corner is written in a session of its own: with several corners
 # loaded, the fast view gets the slow clock-to-output and hides hold misses
@@ -28,6 +31,7 @@ open_stage 10_finish $macro_views $model_sdc
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 
 write_timing_model -library_name ${design}_$corner $build_dir/views/${design}_$corner.lib
+write_spef $build_dir/views/${design}_$corner.spef
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/views/$design.lef
 }
