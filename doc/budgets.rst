@@ -22,6 +22,39 @@ constraints, counted from the mean clock arrival at the partition's
 registers. The partition meets its side with the remainder, less the clock
 uncertainty of 20 ps.
 
+1.1 Reference of the engine's port budgets
+------------------------------------------
+
+The engine's own port budgets (``det_``, ``rep_``, ``out_``, ``ahb_``) count
+from one clock edge: the mean clock arrival over every register of the
+engine, the partitions' registers included. The chip times the engine
+through its hand-off Liberty as one block with one clock pin, and that
+view's insertion delay stands for all the registers that the pin clocks. A
+budget that counted from the top's own registers alone would move with the
+share of the partitions and with the balance of the top's tree between its
+own registers and the partition pins.
+
+The two ways the engine is timed read this reference differently. Flat
+timing of the top with its partitions counts from the mean over all
+registers of the flat netlist. Sign-off of the top, with the partitions as
+timing views, counts from the mean over the top's own registers, since it
+sees no register inside a view. The two are one figure only when the
+partitions' registers come at the same mean as the top's own, that is, when
+the top's tree sets each partition's clock pin at the top's mean arrival
+less the partition's own insertion delay.
+
+In layout run r36 the tree put the two west partitions' clock pins 28 ps
+after the east ones at SS. Flat timing then found the top's own registers at
+516.5 ps, the east partitions' at 512 ps and the west partitions' at 539 ps,
+so that the engine's mean (522.9 ps) lay 6.4 ps after the top's own. The
+``det_data`` inputs into the binning unit, which sign-off met by 3.3 ps,
+missed by 3.2 ps against the engine's mean. Setting each partition pin after
+the tree, by a copy of a cell nearer the root or a delay cell ahead of the
+pin's leaf, brought all four within 4 ps of the target on the placement's
+wire estimates, but not on the routed layout (runs e5 and e7). The balance
+of the partitions against the top's registers therefore stays open, and
+flat timing keeps the engine's mean as its reference.
+
 2 Derivation
 ============
 

@@ -421,15 +421,33 @@ start instruction to the status read must take under 50,000 core cycles.
 8 Floorplan
 ===========
 
-The die is about 389 x 349 um from 62% utilization of each region. The
-partitions sit 2 x 2 in the middle, each about 120 x 167 um (1.4:1, portrait),
-with plain 12 um channels between them, which hold no rows. Some 510 signals
-and the scan enable cross between the strips through the horizontal channel.
-The west strip, about 116 um wide, holds the
-six 2048x39 macros in two rows of three at the west edge, pins facing east,
-and a logic column between them and the partitions with the tables and every
-top unit except the output stage. The east strip, 20 um wide, holds
-``sce_east`` and the output stage. ``sce_west`` is placed in the logic column
+The partition starts at 62% utilization and measures 119.0 x 166.9 um
+(1.402:1, portrait). The top's strips are sized from their cells at 55%,
+because at 62% the clock tree found no room for its leaf buffers beside the
+unit fences, and registers then saw slews near 100 ps with no room left for
+hold cells. The die is 397.8 x 347.8 um. The partitions sit 2 x 2 in the
+middle with plain 12 um channels between them, which hold no rows. Some 510
+signals and the scan enable cross between the strips through the
+horizontal channel.
+
+The following table gives the strip widths of the layout.
+
+==========================================  ===========
+Region                                      Width (um)
+==========================================  ===========
+west strip, in all                          125.6
+2048x39 macros of the west strip            73.0
+logic column of the west strip              42.6
+fence of ``sce_west``                       10.0
+channel between the partitions              12.0
+partitions                                  119.0
+east strip                                  20.0
+==========================================  ===========
+
+The west strip holds the six 2048x39 macros in two rows of three at the
+west edge, pins facing east, and a logic column between them and the
+partitions with the tables and every top unit except the output stage. The
+east strip holds ``sce_east`` and the output stage. ``sce_west`` is placed in the logic column
 against the pin edges of ``u_part0`` and ``u_part2``, and ``sce_east`` against
 those of ``u_part1`` and ``u_part3``. The top has only 30% of the period
 between a partition pin and the register that drives or captures it, so these
@@ -492,7 +510,7 @@ iterations run below the rotation rate.
 The first synthesis gave the following partition sizes at SS, before scan
 and placement. Every setting stays below the estimate, so ``LANES`` is set to
 32, the top of its range, and a view takes 45,700 cycles at three passes. The
-partition is correspondingly smaller than planned, and the outline follows
+partition is correspondingly smaller than planned, and its outline follows
 from the netlist at 62% utilization.
 
 =========  ========  =========  ==========

@@ -336,6 +336,46 @@ of the runs that decided something follow the table.
      - -
      - -
      - -
+   * - r33
+     - sce_top
+     - fcccc34
+     - routed from r30's tree
+     - +3.8
+     - 0.00
+     - -
+     - -
+     - 0
+     - -
+   * - r34
+     - sce_top
+     - fcccc34
+     - routed, GDS
+     - +0.3
+     - 0.00
+     - +5.3
+     - -
+     - 0
+     - -
+   * - r35
+     - sce_top
+     - draft of e0a660f
+     - routed, GDS
+     - +7.0
+     - 0.00
+     - -
+     - -
+     - 0
+     - -
+   * - r36
+     - sce_top
+     - e0a660f
+     - routed, GDS
+     - +5.4
+     - 0.00
+     - +8.1
+     - -
+     - 0
+     - 9,734.6
 
 Hold, overflow and DRC count are empty until the clock tree and routing have
 run. From run 16 on, slack and hold are the flow's own figures at its last
@@ -343,5 +383,7 @@ stage over the func and shift modes at SS and FF, the DRC count is the
 router's, and area is the standard-cell area without fillers. Sign-off's own
 figures of the last runs stand in the records. The records are
 ``r02_part_lanes32.rst``, ``r04_top_fences.rst``, ``r09_top_streams.rst``,
-``r10_top_column.rst``, ``r14_top_reset.rst``, ``r15_route.rst`` and
-``r24_top_close.rst``.
+``r10_top_column.rst``, ``r14_top_reset.rst``, ``r15_route.rst``,
+``r24_top_close.rst`` and ``r33_top_setup.rst``. Run r36's area is
+sign-off's cell area; the rows of r33 to r35 leave it blank, as their
+records give none.
