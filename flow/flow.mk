@@ -126,21 +126,30 @@ $(foreach level,$(LAYOUT_LEVELS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call 
 $(BUILD)/sce_part/views/sce_part.lef: $(BUILD)/sce_part/views/sce_part_SS.lib ;
 $(BUILD)/sce_top/views/sce_top.lef: $(BUILD)/sce_top/views/sce_top_SS.lib ;
 
-# Hand-off views of the engine: GDS, LEF, a Liberty and a SPEF of each
-# corner, the netlist, and the constraints of each mode
+# Hand-off of each level: GDS, netlist, LEF, a Liberty and a SPEF of each
+# corner, the constraints of each mode, the scan chains and the pin order
 HANDOFF := $(BUILD)/handoff
-HANDOFF_FILES := $(BUILD)/sce_top/final/sce_top.gds $(BUILD)/sce_top/final/sce_top.v $(BUILD)/sce_top/views/sce_top.lef \
-    $(foreach corner,$(VIEW_CORNERS),$(BUILD)/sce_top/views/sce_top_$(corner).lib $(BUILD)/sce_top/views/sce_top_$(corner).spef)
-HANDOFF_SDC := $(addprefix constraints/sce_top.,func.sdc shift.sdc capture.sdc bist.sdc scan.sdc)
+HANDOFF_MODES := func shift capture bist scan
+handoff_files = $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/$(1).v $(BUILD)/$(1)/views/$(1).lef \
+    $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib $(BUILD)/$(1)/views/$(1)_$(corner).spef) \
+    $(BUILD)/$(1)/scan/chains.txt
+handoff_sdc = $(foreach mode,$(HANDOFF_MODES),constraints/$(1).$(mode).sdc)
 
+define handoff_level
+.PHONY: handoff-$(1)
+handoff-$(1): $(call handoff_files,$(1)) $(call handoff_sdc,$(1)) $(BUILD)/$(1)/final/$(1).def scripts/pin_order.py
+	@rm -rf $(HANDOFF)/$(1)
+	@mkdir -p $(HANDOFF)/$(1)/sdc
+	@cp $(call handoff_files,$(1)) $(HANDOFF)/$(1)/
+	@cp $(call handoff_sdc,$(1)) $(HANDOFF)/$(1)/sdc/
+	@$(PYTHON) scripts/pin_order.py --def $(BUILD)/$(1)/final/$(1).def --out $(HANDOFF)/$(1)/pins.txt
+	@cd $(HANDOFF)/$(1) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@echo "handoff: $$$$(( $$$$(wc -l < $(HANDOFF)/$(1)/SHA256SUMS) )) files of $(1) in $(HANDOFF)/$(1)"
+endef
+
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call handoff_level,$(level))))
 .PHONY: handoff
-handoff: $(HANDOFF_FILES) $(HANDOFF_SDC)
-	@rm -rf $(HANDOFF)
-	@mkdir -p $(HANDOFF)/sdc
-	@cp $(HANDOFF_FILES) $(HANDOFF)/
-	@cp $(HANDOFF_SDC) $(HANDOFF)/sdc/
-	@cd $(HANDOFF) && sha256sum $(notdir $(HANDOFF_FILES)) $(addprefix sdc/,$(notdir $(HANDOFF_SDC))) > SHA256SUMS
-	@echo "handoff: $(words $(HANDOFF_FILES) $(HANDOFF_SDC)) files in $(HANDOFF)"
+handoff: $(foreach level,$(LAYOUT_LEVELS),handoff-$(level))
 
 # ---------------------------------------------------------------------------
 # Pictures
