@@ -125,11 +125,14 @@ SIGNOFF_STEPS ?= signoff-part signoff-top flat-timing check-layout ir-sum scan-f
 
 .PHONY: signoff signoff-part signoff-top
 
+# SIGNOFF_FLAGS=--record writes the figures of both runs to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff-part: layout-part
-	$(SIGNOFF) run signoff/sce_part.toml --out $(BUILD)/signoff/sce_part
+	$(SIGNOFF) run signoff/sce_part.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sce_part
 
 signoff-top: layout-top
-	$(SIGNOFF) run signoff/sce_top.toml --out $(BUILD)/signoff/sce_top
+	$(SIGNOFF) run signoff/sce_top.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sce_top
 
 signoff:
 	@$(MAKE) --no-print-directory ci CI_STEPS="layout $(SIGNOFF_STEPS)" CI_SIDE_STEPS=
