@@ -60,7 +60,7 @@ they were fed from, which moved the top's own registers of that half (the
 top's mean rose by 19 and 25 ps), and the partitions' insertion delay from
 their own session lay about 13 ps above the one that flat timing finds
 behind the routed pins. The step was taken out of the flow, and the gap
-stays open as ``flat:setup``.
+stays open as ``flat-setup``.
 
 3 Unchecked
 ===========

@@ -77,11 +77,11 @@ FLAT_JOBS ?= 8
 flat-timing-sessions: $(foreach run,$(FLAT_RUNS),$(FLAT_OUT)/$(run).rc)
 
 # A session that misses setup alone counts as open, not failed, while the
-# project's own row flat:setup stands in the pending list (FLAT_PENDING),
+# project's own row flat-setup stands in the pending list (FLAT_PENDING),
 # with the miss and its reason, as the sign-off run counts its own. Hold
 # misses and errors always fail.
 FLAT_PENDING     ?= signoff/pending
-FLAT_PENDING_ROW ?= flat:setup
+FLAT_PENDING_ROW ?= flat-setup
 
 flat-timing:
 	@$(MAKE) --no-print-directory -f $(CHECKS_MK) -j$(FLAT_JOBS) flat-timing-sessions
