@@ -418,6 +418,19 @@ parallel, so the top's 2048-word macros bound it at about 20,500 core cycles.
 It is started and read through the TAP (interface, section 5). A run from the
 start instruction to the status read must take under 50,000 core cycles.
 
+In the func, capture and bist modes the constraints of both levels cut every
+path into a scan flop's ``SI`` pin, into a lockup latch, into a partition's
+``scan_in`` pins and to ``scan_out``, all inside ``core_clk``. These paths
+carry data only while ``scan_en`` is high, and ``scan_en`` is held low in
+these modes. The proof for func and bist is sign-off's equiv and rtl checks,
+which hold ``scan_en`` and ``scan_mode`` low and find every register's next
+state equal to that of the RTL, which has no scan path, at both levels. In
+capture mode ``scan_mode`` is high as well, which those checks do not cover.
+There the cut rests on the scan flop's function alone (with ``SE`` low it
+takes ``D``) and on the scan flush, which finds every ``SE`` pin on the
+``scan_en`` tree by shifting every chain with it. No proof or assertion
+covers capture mode yet.
+
 8 Floorplan
 ===========
 
