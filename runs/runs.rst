@@ -376,6 +376,16 @@ of the runs that decided something follow the table.
      - -
      - 0
      - 9,734.6
+   * - r38
+     - both
+     - c1075c6
+     - routed, GDS, whole sign-off
+     - +5.4
+     - 0.00
+     - +8.1
+     - -
+     - 0
+     - 9,734.6
 
 Hold, overflow and DRC count are empty until the clock tree and routing have
 run. From run 16 on, slack and hold are the flow's own figures at its last
@@ -386,4 +396,6 @@ figures of the last runs stand in the records. The records are
 ``r10_top_column.rst``, ``r14_top_reset.rst``, ``r15_route.rst``,
 ``r24_top_close.rst`` and ``r33_top_setup.rst``. Run r36's area is
 sign-off's cell area; the rows of r33 to r35 leave it blank, as their
-records give none.
+records give none. Run r38 is ``make signoff`` from a clean checkout with an
+empty build folder. The final DEFs of both levels are byte for byte those of
+r36, and sign-off passed at both levels (the row gives the top's figures).

@@ -12,36 +12,103 @@ an IEEE 1149.1 TAP.
 
 ## Status
 
-@STATUS@
+Both levels are built at full size (all 28 SRAMs) from RTL to a routed,
+filled layout and GDS, and the whole sign-off has been run on each in all
+four modes by one `make signoff SIGNOFF_FLAGS=--record` from a clean
+checkout of commit `c1075c6` with an empty build folder (run r38, 4,664 s,
+RTL frozen at `c92ec94`). **The partition `sce_part` (28 checks) and the top
+`sce_top` (29 checks) are signed off: SIGNOFF PASS at both levels.** Every
+own sign-off script of that run passes, flat timing on a listed miss: it
+misses setup at SS by 3.2 ps on the top's `det_data` inputs, which stands in
+signoff/pending as `flat-setup` (see below). The final DEFs of r38 are byte
+for byte those of run r36. runs/runs.rst has the table of runs, and
+runs/signoff.csv the recorded figures.
 
 ## Targets
 
 The following table gives every target of the specification with its figure
-from @RUNNAME@. Slack is sign-off's, at SS with 5% OCV for setup and at every
+from run r38. Slack is sign-off's, at SS with 5% OCV for setup and at every
 corner for hold, over the four modes.
 
 | Target | Specification | Measured |
 |---|---|---|
-@TARGETS@
+| Core clock at SS, 0.63 V, 100 C, OCV 5% | 1.48 GHz (0.675 ns), setup met | partition +24.2 ps, top +3.3 ps |
+| Hold, every corner | met | partition +12.3 ps, top +1.3 ps |
+| Fabric, TCK, shift, capture, BIST | 400 MHz, 50 MHz, 200 MHz shift, capture and BIST at core speed | all four modes timed and met at both levels |
+| Clock uncertainty | setup 20 ps, hold 8 ps | set in every mode; sign-off's sdc check passes |
+| Port budgets | detector 50%, replay 45%, output 40%, AHB-Lite 50%, TAP 40% | as stated in the constraints; sign-off's sdc check passes |
+| SLVT share | at most 32% of cells | partition 12.3%, top 10.0% (`make check-layout`) |
+| Partition outline | rectangular, 1.4:1, 62% starting utilization | 119.0 x 166.9 um (1.402:1), 62.0% |
+| Outline goal (RTL freeze) | partition 19,900 um2, top 138,400 um2 | 19,859 um2, 138,337 um2 |
+| Channels between partitions | plain, at most 12 um | 12.0 um, no rows |
+| Static IR drop | 3% per rail at 1.25 x peak, so 2.4% at peak: top 2.1%, partition 0.3% | partition 0.171%, top 1.603%, sum 1.775% (`make ir-sum`) |
+| Scan chains | 16 per level, each within 3% of its level's mean | partition 542 to 543 flops (mean 542.6, spread 0.2%); top's own 896 to 899 (mean 897.9, spread 0.3%) |
+| Lockup latches | one at each crossing of a clock domain or partition | 96 crossings at the top (16 of them between clock domains), each with one DLLx1; none inside the partition |
+| Port skew | port registers within 5% of the period of the mean arrival (33.75 ps) | partition 6.7 ps, top 24.5 ps |
+| Placed cells | about 300,000 and 28 SRAMs | 262,892: 51,180 in each partition and 58,172 at the top; 28 SRAMs (five in each partition, eight at the top) |
+| Synthesized cells | partition ceiling 132,000, top 70,000 | 47,432 and 49,429 |
+| Throughput | at most 77,083 cycles a view (4,800 views in 0.25 s) | 45,659 cycles at three passes (`+test=workload`) |
+| BIST | all 28 SRAMs through the TAP, under 50,000 core cycles | pass in 21,985 cycles on the routed netlists of both levels (`make netlist-bist`) |
+| Monitor corners | 25 x 25 um free of cells and signal wires | empty at both levels (`make check-layout`) |
 
 ## Open items and weaknesses
 
-@OPEN@
+- Flat timing (`make flat-timing`, own check) misses setup at SS by 3.2 ps on
+  the `det_data` inputs into the binning unit, which sign-off of the top
+  meets by 3.3 ps. The engine's port budgets count from the mean clock
+  arrival over all its registers, the partitions' included
+  (doc/budgets.rst, section 1.1). Sign-off of the top sees only the top's own
+  registers, and the top's tree sets the west partitions' clock pins 28 ps
+  after the east ones, so the two means lie 6.4 ps apart. Setting the pins
+  after the tree did not hold through routing (runs/r37_partition_clocks.rst).
+  Listed as `flat-setup`; hold is met in every mode and corner.
+- Crosstalk: the router's buffering against switching neighbours is turned
+  off (tools/README.rst gives why), and sign-off analyses no crosstalk, so
+  crosstalk delay and noise are not measured on this layout.
+- The cuts of the shift paths in the at-speed modes are proved for func and
+  bist by sign-off's equivalence checks, but not for capture mode, where
+  `scan_mode` is high (the specification, section 7).
+- Mutants: nine survivors of the last draw (four in the partition, five at
+  the top) change no output under any stimulus that the interface allows;
+  the testbench READMEs give each with its reason. Two of them show only at
+  a lane count that is not a multiple of 4.
+- The SRAM views are typical only, so paths through them are estimates with
+  a 10% derate, and the hand-off SDC files source the sign-off command's
+  helper for the port budgets.
 
 ## Continuous integration
 
 `make ci` (run by `.ci/run`) checks what every landing must keep. The
 following table gives its steps and their times in the run of `.ci/run` from
-a clean clone of commit @CICOMMIT@, with an empty `HOME` and an empty build
-folder, which passed in @CITIME@.
+a clean clone of commit `e14ca39`, with an empty `HOME` and an empty build
+folder, which passed in 1,901 s (31.7 minutes).
 
 | Lane | Step | What it runs | Time (s) |
 |---|---|---|---|
-@CISTEPS@
+| main | `synth` | synthesis of both levels | 20 |
+| main | `eqcheck` | equivalence of each synthesized netlist with its RTL | 36 |
+| main | `layout` | both levels at full size to GDS, through detailed routing, with the partition's views | 1,378 |
+| main | `ci-early-part` | `signoff run --early` on the placed partition | 182 |
+| main | `ci-early-top` | `signoff run --early` on the placed top | 206 |
+| main | `check-floorplan` | floorplan and scan chain check of both placed levels | 19 |
+| main | `flow-gate` | placed and routed reports against the flow's bars and signoff/pending | 3 |
+| main | `scan-flush` | every chain and channel shifted through the routed netlists | 13 |
+| main | `eqcheck-final` | equivalence of the last netlist of the flow with the RTL, both levels | 39 |
+| side | `model-test` | reference model self-checks | 7 |
+| side | `unit` | unit benches | 2 |
+| side | `ci-bench-part` | `signoff run --only lock,design,bench,coverage,mutants`, partition | 122 |
+| side | `ci-bench-top` | the same at the top | 491 |
+| side | `xcheck-rtl` | four-state reset simulation of the RTL | 4 |
+| side | `flow-gate-test` | the flow gate on faulty scratch reports | 3 |
 
-The side lane runs beside the main one, so the run takes about as long as
-the main lane. A step runs also after another failed, and the last line
-counts them.
+The flow gate fails on an unconstrained endpoint, a constraint that matches
+nothing, an illegal macro, an unconnected supply pin, a signal net without
+wires, a router DRC violation, or negative setup or hold slack, at placement
+or after detailed routing, unless signoff/pending lists the miss. The side
+lane runs beside the main one, so the run takes about as long as the main
+lane. A step runs also after another failed, and the last line counts them.
+The commits after `e14ca39` add the hand-off, the pin order and the Tcl
+package of `.ci/run`, and leave the steps as they are.
 
 ## Sign-off
 
@@ -53,8 +120,8 @@ sum of both levels' IR drops, the scan flush, BIST and four-state runs on the
 routed netlists, the equivalence of each routed netlist with its RTL, and
 the hand-off views. The `signoff` command is the project's sign-off, and only
 its verdict SIGNOFF PASS counts as signed off. runs/signoff_sce_part.txt and
-runs/signoff_sce_top.txt hold the excerpts of @RUNNAME@, and
-runs/signoff.csv its recorded figures.
+runs/signoff_sce_top.txt hold the excerpts of run r38, and runs/signoff.csv
+its recorded figures.
 
 ## Hand-off
 
