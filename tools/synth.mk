@@ -21,7 +21,7 @@ TOP_SOURCES  := $(call design_files,sce_top)
 # it the top takes the partition as a black box without timing.
 PART_LIB ?=
 
-.PHONY: synth synth-part synth-top synth-lanes eqcheck eqcheck-part eqcheck-top eqcheck-final eqcheck-final-part eqcheck-final-top early-part early-top
+.PHONY: synth synth-part synth-top synth-lanes eqcheck eqcheck-part eqcheck-top eqcheck-final eqcheck-final-part eqcheck-final-top eqcheck-capture eqcheck-capture-part eqcheck-capture-top early-part early-top
 
 synth: synth-part synth-top
 synth-part: $(BUILD)/sce_part/synth/sce_part.v
@@ -74,7 +74,8 @@ quoted_list = [$(subst $(synth_space),$(synth_comma)$(synth_space),$(foreach wor
 
 # $(1) job name, $(2) top, $(3) further words of the reference, $(4) sources,
 # $(5) clocks, $(6) further keys of the job, $(7) netlist, $(8) job folder,
-# $(9) a command run on the candidate's copy in/net.v.
+# $(9) a command run on the candidate's copy in/net.v, $(10) the inputs held,
+# scan_en low by default.
 # The synthesis hints serve the layout's netlist too, where names still match.
 define eqcheck_job
 eqcheck-$(1): JOB = $(REAL_BUILD)/$(2)/$(8)
@@ -101,7 +102,7 @@ eqcheck-$(1): $(7) $(BUILD)/$(2)/synth/$(2).v
 	   echo "golden_x: dont_care"; \
 	   echo "coarse_cells: true"; \
 	   echo "clock: $$(call quoted_list,$(5))"; \
-	   echo "constants: {scan_en: 0}"; \
+	   echo "constants: {$(or $(10),scan_en: 0)}"; \
 	   $(6) \
 	   echo "hints: ['in/stages']"; \
 	   echo "threads: $(THREADS)"; \
@@ -121,8 +122,14 @@ $(eval $(call eqcheck_job,final-part,sce_part,,$(PART_SOURCES),core_clk,,$(BUILD
 # the RTL; the scan flush covers the stitched chains.
 $(eval $(call eqcheck_job,final-top,sce_top,--blackbox sce_part,$(TOP_SOURCES),core_clk fab_clk tap_tck,echo "control_rule: off";,$(BUILD)/sce_top/final/sce_top.v,eqcheck_final,$(PYTHON) scripts/part_scan_rtl.py $$(JOB)/in/net.v))
 
+# Capture mode: the routed netlists with scan_mode high and scan_en low, to
+# prove the cut of the shift paths in that mode.
+$(eval $(call eqcheck_job,capture-part,sce_part,,$(PART_SOURCES),core_clk,,$(BUILD)/sce_part/final/sce_part.v,eqcheck_capture,,scan_en: 0$(synth_comma) scan_mode: 1))
+$(eval $(call eqcheck_job,capture-top,sce_top,--blackbox sce_part,$(TOP_SOURCES),core_clk fab_clk tap_tck,echo "control_rule: off";,$(BUILD)/sce_top/final/sce_top.v,eqcheck_capture,$(PYTHON) scripts/part_scan_rtl.py $$(JOB)/in/net.v,scan_en: 0$(synth_comma) scan_mode: 1))
+
 eqcheck: eqcheck-part eqcheck-top
 eqcheck-final: eqcheck-final-part eqcheck-final-top
+eqcheck-capture: eqcheck-capture-part eqcheck-capture-top
 
 # ---------------------------------------------------------------------------
 # Early sign-off of the constraints on the synthesized netlists
