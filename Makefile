@@ -121,7 +121,7 @@ ci-early-top: layout-top
 # goes first, and signoff-top alone reads the last one. A level whose failing
 # items all stand in signoff/pending ends OPEN, which exits 0.
 SIGNOFF_STEPS ?= signoff-part signoff-top flat-timing check-layout ir-sum scan-flush \
-                 netlist-bist netlist-bist-fault netlist-xcheck eqcheck-final handoff
+                 netlist-bist netlist-bist-fault netlist-xcheck eqcheck-final eqcheck-capture handoff
 
 .PHONY: signoff signoff-part signoff-top
 

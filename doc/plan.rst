@@ -425,11 +425,10 @@ carry data only while ``scan_en`` is high, and ``scan_en`` is held low in
 these modes. The proof for func and bist is sign-off's equiv and rtl checks,
 which hold ``scan_en`` and ``scan_mode`` low and find every register's next
 state equal to that of the RTL, which has no scan path, at both levels. In
-capture mode ``scan_mode`` is high as well, which those checks do not cover.
-There the cut rests on the scan flop's function alone (with ``SE`` low it
-takes ``D``) and on the scan flush, which finds every ``SE`` pin on the
-``scan_en`` tree by shifting every chain with it. No proof or assertion
-covers capture mode yet.
+capture mode ``scan_mode`` is high as well. There the project's equivalence
+check of each routed netlist with ``scan_mode`` held high and ``scan_en``
+low (``make eqcheck-capture``) finds every register's next state equal to
+the RTL's, which has no scan path.
 
 8 Floorplan
 ===========

@@ -65,9 +65,6 @@ corner for hold, over the four modes.
 - Crosstalk: the router's buffering against switching neighbours is turned
   off (tools/README.rst gives why), and sign-off analyses no crosstalk, so
   crosstalk delay and noise are not measured on this layout.
-- The cuts of the shift paths in the at-speed modes are proved for func and
-  bist by sign-off's equivalence checks, but not for capture mode, where
-  `scan_mode` is high (the specification, section 7).
 - Mutants: nine survivors of the last draw (four in the partition, five at
   the top) change no output under any stimulus that the interface allows;
   the testbench READMEs give each with its reason. Two of them show only at
@@ -117,8 +114,11 @@ lane, the whole `signoff run` of the partition and then of the top, flat
 timing of the top with its four partitions, the own layout checks (SLVT
 share, monitor corners, chains and lockup latches, partition outline), the
 sum of both levels' IR drops, the scan flush, BIST and four-state runs on the
-routed netlists, the equivalence of each routed netlist with its RTL, and
-the hand-off views. The `signoff` command is the project's sign-off, and only
+routed netlists, the equivalence of each routed netlist with its RTL in
+functional mode and in capture mode, and the hand-off views. Run r38
+predates the capture-mode equivalence step (`make eqcheck-capture`), which
+was run on r38's netlists on its own and passed at both levels. The
+`signoff` command is the project's sign-off, and only
 its verdict SIGNOFF PASS counts as signed off. runs/signoff_sce_part.txt and
 runs/signoff_sce_top.txt hold the excerpts of run r38, and runs/signoff.csv
 its recorded figures.
