@@ -57,7 +57,7 @@ corner for hold, over the four modes.
   the `det_data` inputs into the binning unit, which sign-off of the top
   meets by 3.3 ps. The engine's port budgets count from the mean clock
   arrival over all its registers, the partitions' included
-  (doc/budgets.rst, section 1.1). Sign-off of the top sees only the top's own
+  (Coney-SCE partition budgets, section 1.1). Sign-off of the top sees only the top's own
   registers, and the top's tree sets the west partitions' clock pins 28 ps
   after the east ones, so the two means lie 6.4 ps apart. Setting the pins
   after the tree did not hold through routing (runs/r37_partition_clocks.rst).
@@ -131,7 +131,7 @@ corner (SS, TT, FF, each written in a session of its own), the constraints
 of each mode, the scan chains (`chains.txt`) and the signal pin order by
 edge (`pins.txt`), with a checksum list. The SDC files source the sign-off
 command's helper (`/opt/signoff/sdc.tcl`) for the port budgets, which count
-from the mean clock arrival at the registers (doc/budgets.rst, section 1.1).
+from the mean clock arrival at the registers (Coney-SCE partition budgets, section 1.1).
 
 ## Layout of the repository
 
