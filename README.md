@@ -77,24 +77,24 @@ corner for hold, over the four modes.
 
 `make ci` (run by `.ci/run`) checks what every landing must keep. The
 following table gives its steps and their times in the run of `.ci/run` from
-a clean clone of commit `e14ca39`, with an empty `HOME` and an empty build
-folder, which passed in 1,901 s (31.7 minutes).
+a clean clone of commit `b5316e1`, with an empty `HOME` and an empty build
+folder, which passed in 1,648 s (27.5 minutes).
 
 | Lane | Step | What it runs | Time (s) |
 |---|---|---|---|
-| main | `synth` | synthesis of both levels | 20 |
-| main | `eqcheck` | equivalence of each synthesized netlist with its RTL | 36 |
-| main | `layout` | both levels at full size to GDS, through detailed routing, with the partition's views | 1,378 |
-| main | `ci-early-part` | `signoff run --early` on the placed partition | 182 |
-| main | `ci-early-top` | `signoff run --early` on the placed top | 206 |
-| main | `check-floorplan` | floorplan and scan chain check of both placed levels | 19 |
-| main | `flow-gate` | placed and routed reports against the flow's bars and signoff/pending | 3 |
-| main | `scan-flush` | every chain and channel shifted through the routed netlists | 13 |
-| main | `eqcheck-final` | equivalence of the last netlist of the flow with the RTL, both levels | 39 |
-| side | `model-test` | reference model self-checks | 7 |
-| side | `unit` | unit benches | 2 |
-| side | `ci-bench-part` | `signoff run --only lock,design,bench,coverage,mutants`, partition | 122 |
-| side | `ci-bench-top` | the same at the top | 491 |
+| main | `synth` | synthesis of both levels | 21 |
+| main | `eqcheck` | equivalence of each synthesized netlist with its RTL | 34 |
+| main | `layout` | both levels at full size to GDS, through detailed routing, with the partition's views | 1,278 |
+| main | `ci-early-part` | `signoff run --early` on the placed partition | 124 |
+| main | `ci-early-top` | `signoff run --early` on the placed top | 138 |
+| main | `check-floorplan` | floorplan and scan chain check of both placed levels | 15 |
+| main | `flow-gate` | placed and routed reports against the flow's bars and signoff/pending | 1 |
+| main | `scan-flush` | every chain and channel shifted through the routed netlists | 8 |
+| main | `eqcheck-final` | equivalence of the last netlist of the flow with the RTL, both levels | 25 |
+| side | `model-test` | reference model self-checks | 6 |
+| side | `unit` | unit benches | 3 |
+| side | `ci-bench-part` | `signoff run --only lock,design,bench,coverage,mutants`, partition | 111 |
+| side | `ci-bench-top` | the same at the top | 464 |
 | side | `xcheck-rtl` | four-state reset simulation of the RTL | 4 |
 | side | `flow-gate-test` | the flow gate on faulty scratch reports | 3 |
 
@@ -104,8 +104,7 @@ wires, a router DRC violation, or negative setup or hold slack, at placement
 or after detailed routing, unless signoff/pending lists the miss. The side
 lane runs beside the main one, so the run takes about as long as the main
 lane. A step runs also after another failed, and the last line counts them.
-The commits after `e14ca39` add the hand-off, the pin order and the Tcl
-package of `.ci/run`, and leave the steps as they are.
+The commit after `b5316e1` changes only this README.
 
 ## Sign-off
 
