@@ -111,13 +111,18 @@ $(BUILD)/%/scan/chains.txt: $(BUILD)/%/pnr/5_scan_stitch.odb ;
 # One session a corner; the LEF comes with the slow view.
 VIEW_CORNERS := SS TT FF
 
+# The partition's model reads its functional constraints alone, as the top's
+# layout and sign-off were built on it; the top's reads the scan cuts too.
+sce_part_MODEL_EXTRA :=
+sce_top_MODEL_EXTRA  := $(sce_top_SCAN)
+
 # $(1) level, $(2) corner
 define level_view
 $(BUILD)/$(1)/views/$(1)_$(2).lib: $(call sums,$(FLOW_DIR)/common/views.tcl $(FLOW_DIR)/$(1)/settings.tcl \
-    $(COMMON_SCRIPTS) $($(1)_SDC) $($(1)_VIEWS)) $(call stage_file,$(1),10_finish)
+    $(COMMON_SCRIPTS) $($(1)_SDC) $($(1)_VIEWS) $($(1)_MODEL_EXTRA)) $(call stage_file,$(1),10_finish)
 	@mkdir -p $$(@D) $(BUILD)/$(1)/logs
 	@echo "layout: $(1) view $(2)"
-	@VIEW_CORNER=$(2) $(call level_env,$(1)) $$(call pnr_run,$(BUILD)/$(1)/logs/views_$(2).log,$(FLOW_DIR)/common/views.tcl) \
+	@VIEW_CORNER=$(2) MODEL_EXTRA_SDC="$($(1)_MODEL_EXTRA)" $(call level_env,$(1)) $$(call pnr_run,$(BUILD)/$(1)/logs/views_$(2).log,$(FLOW_DIR)/common/views.tcl) \
 	   || { tail -20 $(BUILD)/$(1)/logs/views_$(2).log; exit 1; }
 $(BUILD)/$(1)/views/$(1)_$(2).spef: $(BUILD)/$(1)/views/$(1)_$(2).lib ;
 endef
@@ -126,25 +131,80 @@ $(foreach level,$(LAYOUT_LEVELS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call 
 $(BUILD)/sce_part/views/sce_part.lef: $(BUILD)/sce_part/views/sce_part_SS.lib ;
 $(BUILD)/sce_top/views/sce_top.lef: $(BUILD)/sce_top/views/sce_top_SS.lib ;
 
-# Hand-off of each level: GDS, netlist, LEF, a Liberty and a SPEF of each
-# corner, the constraints of each mode, the scan chains and the pin order
+# Hand-off of each level: GDS, netlist, LEF with the monitor corners open, a
+# Liberty and a SPEF of each corner, stand-alone constraints of each mode,
+# scan chain definitions and the pin order, listed with their checksums
 HANDOFF := $(BUILD)/handoff
-HANDOFF_MODES := func shift capture bist scan
-handoff_files = $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/$(1).v $(BUILD)/$(1)/views/$(1).lef \
-    $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib $(BUILD)/$(1)/views/$(1)_$(corner).spef) \
-    $(BUILD)/$(1)/scan/chains.txt
-handoff_sdc = $(foreach mode,$(HANDOFF_MODES),constraints/$(1).$(mode).sdc)
+HANDOFF_MODES := func shift capture bist
+
+# The files of a mode, as sign-off reads them
+mode_sdcs = constraints/$(1).$(2).sdc $(if $(filter shift,$(2)),,constraints/$(1).scan.sdc)
+
+# $(1) level, $(2) mode
+define handoff_sdc
+$(BUILD)/$(1)/handoff/$(1).$(2).sdc: $(call mode_sdcs,$(1),$(2)) $(FLOW_DIR)/common/handoff_sdc.tcl \
+    $(call stage_file,$(1),10_finish) $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).spef) $($(1)_VIEWS)
+	@mkdir -p $$(@D) $(BUILD)/$(1)/logs
+	@for pass in select ideal; do \
+	   HANDOFF_PASS=$$$$pass HANDOFF_MODE=$(2) HANDOFF_SDCS="$(call mode_sdcs,$(1),$(2))" HANDOFF_OUT=$$@ \
+	     $(call level_env,$(1)) $$(call pnr_run,$(BUILD)/$(1)/logs/handoff_$(2)_$$$$pass.log,$(FLOW_DIR)/common/handoff_sdc.tcl) \
+	     || { rm -f $$@; tail -20 $(BUILD)/$(1)/logs/handoff_$(2)_$$$$pass.log; exit 1; }; \
+	   grep -h '^handoff sdc' $(BUILD)/$(1)/logs/handoff_$(2)_$$$$pass.log; \
+	 done
+endef
+
+$(foreach level,$(LAYOUT_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(level),$(mode)))))
+
+sce_part_LEF_ARGS :=
+sce_top_LEF_ARGS   = --def $(BUILD)/sce_top/final/sce_top.def --part-lef $(BUILD)/sce_part/views/sce_part.lef
+
+define handoff_lef
+$(BUILD)/$(1)/handoff/$(1).lef: $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/$(1).def \
+    scripts/handoff_lef.py
+	@mkdir -p $$(@D)
+	@$$(KLAYOUT_PYTHON) scripts/handoff_lef.py --lef $$< --gds $(BUILD)/$(1)/final/$(1).gds --top $(1) \
+	  $($(1)_LEF_ARGS) --out $$@ --report $(BUILD)/$(1)/handoff/monitor_corners.txt
+$(BUILD)/$(1)/handoff/monitor_corners.txt: $(BUILD)/$(1)/handoff/$(1).lef ;
+endef
+
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call handoff_lef,$(level))))
+
+sce_part_CHAIN_ARGS :=
+sce_top_CHAIN_ARGS   = --part-chains $(BUILD)/sce_part/scan/chains.txt
+
+define handoff_chains
+$(BUILD)/$(1)/handoff/scan_chains.txt: $(BUILD)/$(1)/scan/chains.txt $(BUILD)/sce_part/scan/chains.txt scripts/chain_defs.py
+	@mkdir -p $$(@D)
+	@$$(PYTHON) scripts/chain_defs.py --level $(1) --chains $$< $($(1)_CHAIN_ARGS) --out $$@
+endef
+
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call handoff_chains,$(level))))
+
+handoff_files = $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/$(1).v \
+    $(BUILD)/$(1)/handoff/$(1).lef $(BUILD)/$(1)/handoff/monitor_corners.txt $(BUILD)/$(1)/handoff/scan_chains.txt \
+    $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib $(BUILD)/$(1)/views/$(1)_$(corner).spef)
+handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(1)/handoff/$(1).$(mode).sdc)
+
+# The top's netlist instantiates the partition, whose views go with it.
+sce_top_HANDOFF_EXTRA = $(BUILD)/sce_top/pdn/bumps.tsv
+sce_top_HANDOFF_PART  = $(BUILD)/sce_part/handoff/sce_part.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/sce_part/views/sce_part_$(corner).lib)
 
 define handoff_level
 .PHONY: handoff-$(1)
-handoff-$(1): $(call handoff_files,$(1)) $(call handoff_sdc,$(1)) $(BUILD)/$(1)/final/$(1).def scripts/pin_order.py
+handoff-$(1): $(call handoff_files,$(1)) $(call handoff_sdcs,$(1)) $(BUILD)/$(1)/final/$(1).def scripts/pin_order.py \
+    $($(1)_HANDOFF_EXTRA) $($(1)_HANDOFF_PART)
 	@rm -rf $(HANDOFF)/$(1)
 	@mkdir -p $(HANDOFF)/$(1)/sdc
-	@cp $(call handoff_files,$(1)) $(HANDOFF)/$(1)/
-	@cp $(call handoff_sdc,$(1)) $(HANDOFF)/$(1)/sdc/
-	@$(PYTHON) scripts/pin_order.py --def $(BUILD)/$(1)/final/$(1).def --out $(HANDOFF)/$(1)/pins.txt
-	@cd $(HANDOFF)/$(1) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
-	@echo "handoff: $$$$(( $$$$(wc -l < $(HANDOFF)/$(1)/SHA256SUMS) )) files of $(1) in $(HANDOFF)/$(1)"
+	@cp $(call handoff_files,$(1)) $($(1)_HANDOFF_EXTRA) $(HANDOFF)/$(1)/
+	@cp $(call handoff_sdcs,$(1)) $(HANDOFF)/$(1)/sdc/
+	$(if $($(1)_HANDOFF_PART),@mkdir -p $(HANDOFF)/$(1)/part && cp $($(1)_HANDOFF_PART) $(HANDOFF)/$(1)/part/)
+	@$$(PYTHON) scripts/pin_order.py --def $(BUILD)/$(1)/final/$(1).def --out $(HANDOFF)/$(1)/pins.txt
+	@commit="$$$$(git rev-parse HEAD 2>/dev/null || echo unknown)$$$$(git status --porcelain 2>/dev/null | grep -q . && echo ', with local changes')"; \
+	 cd $(HANDOFF)/$(1) && { \
+	   echo "# Hand-off of $(1), built by make handoff from commit $$$$commit"; \
+	   echo "# Check with: grep -v '^#' MANIFEST | sha256sum -c"; \
+	   find . -type f ! -name MANIFEST | sort | xargs sha256sum; } > MANIFEST
+	@echo "handoff: $$$$(grep -vc '^#' $(HANDOFF)/$(1)/MANIFEST) files of $(1) in $(HANDOFF)/$(1)"
 endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call handoff_level,$(level))))

@@ -39,6 +39,25 @@ def read_pins(path):
     return pins
 
 
+GROUPS = {"det": "detector", "rep": "replay", "out": "output", "ahb": "ahb", "tap": "tap", "scan": "scan",
+          "cmd": "command", "sts": "command", "grp": "command", "img": "image", "res": "result",
+          "krn": "kernel", "bist": "bist"}
+
+
+def interface(name):
+    base = name.split("[")[0]
+    prefix = base.split("_")[0]
+    if prefix in GROUPS:
+        return GROUPS[prefix]
+    if base.endswith("_clk"):
+        return "clock"
+    if base.endswith("_rst_n"):
+        return "reset"
+    if base == "fab_irq":
+        return "ahb"
+    return "other"
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the signal pin order of a level.")
     parser.add_argument("--def", dest="def_file", required=True)
@@ -48,10 +67,12 @@ def main():
     pins = read_pins(args.def_file)
     order = {"west": 0, "south": 1, "east": 2, "north": 3}
     lines = [f"# Signal pins of {Path(args.def_file).stem}, by edge and then from the south or west corner",
-             f"# Written by scripts/pin_order.py from {Path(args.def_file).name}",
-             f"{'edge':<6} {'pin':<24} {'direction':<9} {'layer':<5} {'x_um':>10} {'y_um':>10}"]
+             f"# Written by scripts/pin_order.py from {Path(args.def_file).name}; positions are pin centres",
+             f"{'edge':<6} {'order':>5} {'pin':<24} {'interface':<10} {'direction':<9} {'layer':<5} {'x_um':>10} {'y_um':>10}"]
+    count = {}
     for edge, along, name, direction, layer, x, y in sorted(pins, key=lambda pin: (order[pin[0]], pin[1], pin[2])):
-        lines.append(f"{edge:<6} {name:<24} {direction:<9} {layer:<5} {x:10.3f} {y:10.3f}")
+        count[edge] = count.get(edge, 0) + 1
+        lines.append(f"{edge:<6} {count[edge]:5d} {name:<24} {interface(name):<10} {direction:<9} {layer:<5} {x:10.3f} {y:10.3f}")
     Path(args.out).write_text("\n".join(lines) + "\n")
     print(f"pin order: {len(pins)} signal pins of {args.def_file} in {args.out}")
 

@@ -18,13 +18,23 @@ set clock_tree_built 1
 # The model is written from constraints without set_driving_cell, whose cell
 # delay would otherwise enter every arc from the clock port.
 file mkdir $build_dir/views
+# The top's model also takes the scan constraints, which cut the shift paths
+# at the functional periods as its sign-off does; without them a lockup
+# latch's half-cycle path set the model's minimum period of core_clk to
+# 1,310 ps.
 set model_sdc $build_dir/views/model_$corner.sdc
-set in  [open $::env(SDC)]
-set out [open $model_sdc w]
-foreach line [split [read $in] \n] {
-  if {![regexp {^\s*set_driving_cell\M} $line]} { puts $out $line }
+set model_sources [list $::env(SDC)]
+if {[info exists ::env(MODEL_EXTRA_SDC)] && $::env(MODEL_EXTRA_SDC) ne ""} {
+  lappend model_sources $::env(MODEL_EXTRA_SDC)
 }
-close $in
+set out [open $model_sdc w]
+foreach source_sdc $model_sources {
+  set in [open $source_sdc]
+  foreach line [split [read $in] \n] {
+    if {![regexp {^\s*set_driving_cell\M} $line]} { puts $out $line }
+  }
+  close $in
+}
 close $out
 
 open_stage 10_finish $macro_views $model_sdc
