@@ -121,7 +121,8 @@ ci-early-top: layout-top
 # goes first, and signoff-top alone reads the last one. A level whose failing
 # items all stand in signoff/pending ends OPEN, which exits 0.
 SIGNOFF_STEPS ?= signoff-part signoff-top flat-timing check-layout ir-sum scan-flush \
-                 netlist-bist netlist-bist-fault netlist-xcheck eqcheck-final eqcheck-capture handoff
+                 netlist-bist netlist-bist-fault netlist-xcheck eqcheck-final eqcheck-capture handoff \
+                 integration-trial
 
 .PHONY: signoff signoff-part signoff-top
 
@@ -136,3 +137,11 @@ signoff-top: layout-top
 
 signoff:
 	@$(MAKE) --no-print-directory ci CI_STEPS="layout $(SIGNOFF_STEPS)" CI_SIDE_STEPS=
+
+# The release bars of both levels, on the layouts and sign-off runs that
+# make signoff left. Each run has a folder of its own, so the top's still
+# reads the partition's sign-off run.
+.PHONY: release-bars
+release-bars:
+	$(SIGNOFF) run signoff/sce_part.toml --release --out $(BUILD)/signoff/release_sce_part
+	$(SIGNOFF) run signoff/sce_top.toml --release --out $(BUILD)/signoff/release_sce_top

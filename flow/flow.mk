@@ -212,6 +212,36 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call handoff_level,$(level))))
 handoff: $(foreach level,$(LAYOUT_LEVELS),handoff-$(level))
 
 # ---------------------------------------------------------------------------
+# Integration trial
+# ---------------------------------------------------------------------------
+# Two engines on one outline, placed and timed from the top's hand-off alone
+# (and the kit's cells), in every mode at SS and FF.
+TRIAL := $(BUILD)/trial
+TRIAL_CORNERS := SS FF
+trial_env = HANDOFF_DIR=$(HANDOFF)/sce_top TRIAL_DIR=$(TRIAL) PLATFORM_DIR=$(PLATFORM_DIR)
+
+$(TRIAL)/pair.odb: $(FLOW_DIR)/trial/place.tcl $(HANDOFF)/sce_top/MANIFEST
+	@mkdir -p $(@D)
+	@$(trial_env) $(call pnr_run,$(TRIAL)/place.log,$(FLOW_DIR)/trial/place.tcl) \
+	  || { grep -h '^trial' $(TRIAL)/place.log; tail -5 $(TRIAL)/place.log; exit 1; }
+	@grep -h '^trial' $(TRIAL)/place.log
+
+define trial_timing
+$(TRIAL)/timing_$(1)_$(2).txt: $(TRIAL)/pair.odb $(FLOW_DIR)/trial/timing.tcl
+	@TRIAL_MODE=$(1) TRIAL_CORNER=$(2) $(trial_env) \
+	  $(call pnr_run,$(TRIAL)/timing_$(1)_$(2).log,$(FLOW_DIR)/trial/timing.tcl) \
+	  || { grep -h '^trial' $(TRIAL)/timing_$(1)_$(2).log; tail -5 $(TRIAL)/timing_$(1)_$(2).log; exit 1; }
+	@grep -h '^trial' $(TRIAL)/timing_$(1)_$(2).log
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(TRIAL_CORNERS),$(eval $(call trial_timing,$(mode),$(corner)))))
+
+.PHONY: integration-trial
+integration-trial: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(TRIAL_CORNERS),$(TRIAL)/timing_$(mode)_$(corner).txt))
+	@for report in $^; do \
+	   printf '%-28s %s\n' $$(basename $$report .txt) "$$(grep -h '_slack_ps' $$report | tr '\n' ' ')"; done
+
+# ---------------------------------------------------------------------------
 # Pictures
 # ---------------------------------------------------------------------------
 TECH_LEF  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
