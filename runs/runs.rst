@@ -386,6 +386,16 @@ of the runs that decided something follow the table.
      - -
      - 0
      - 9,734.6
+   * - r39
+     - both
+     - 75e1cc9
+     - routed, GDS, whole sign-off, release bars, hand-off
+     - +5.4
+     - 0.00
+     - +8.1
+     - -
+     - 0
+     - 9,734.6
 
 Hold, overflow and DRC count are empty until the clock tree and routing have
 run. From run 16 on, slack and hold are the flow's own figures at its last
@@ -394,8 +404,14 @@ router's, and area is the standard-cell area without fillers. Sign-off's own
 figures of the last runs stand in the records. The records are
 ``r02_part_lanes32.rst``, ``r04_top_fences.rst``, ``r09_top_streams.rst``,
 ``r10_top_column.rst``, ``r14_top_reset.rst``, ``r15_route.rst``,
-``r24_top_close.rst`` and ``r33_top_setup.rst``. Run r36's area is
+``r24_top_close.rst``, ``r33_top_setup.rst``, ``r37_partition_clocks.rst``
+and ``r39_integration_trial.rst``. Run r36's area is
 sign-off's cell area; the rows of r33 to r35 leave it blank, as their
 records give none. Run r38 is ``make signoff`` from a clean checkout with an
 empty build folder. The final DEFs of both levels are byte for byte those of
 r36, and sign-off passed at both levels (the row gives the top's figures).
+Run r39 is the release run: ``make signoff SIGNOFF_FLAGS=--record`` from a
+clean checkout of 75e1cc9 with an empty build folder (5,070 s, every step
+passed), then ``make release-bars`` on the same build (2,675 s).
+Its final DEFs are again byte for byte those of r36, so its figures equal
+r38's, and it adds the hand-off views and the integration trial.

@@ -12,22 +12,28 @@ an IEEE 1149.1 TAP.
 
 ## Status
 
-Both levels are built at full size (all 28 SRAMs) from RTL to a routed,
-filled layout and GDS, and the whole sign-off has been run on each in all
-four modes by one `make signoff SIGNOFF_FLAGS=--record` from a clean
-checkout of commit `c1075c6` with an empty build folder (run r38, 4,664 s,
-RTL frozen at `c92ec94`). **The partition `sce_part` (28 checks) and the top
-`sce_top` (29 checks) are signed off: SIGNOFF PASS at both levels.** Every
+**Release 1.0** (tag `v1.0`). Both levels are built at full size (all 28
+SRAMs) from RTL to a routed, filled layout and GDS, and the whole sign-off
+has been run on each in all four modes by one `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of commit `75e1cc9` with
+an empty build folder (run r39, 5,070 s, RTL frozen at `c92ec94`),
+followed by `make release-bars` on the same build (2,675 s). **The
+partition `sce_part` (28 checks) and the top `sce_top` (29 checks) are
+signed off: SIGNOFF PASS at both levels, and both pass the release bars of
+`signoff run --release` (29 and 30 checks).** Every
 own sign-off script of that run passes, flat timing on a listed miss: it
 misses setup at SS by 3.2 ps on the top's `det_data` inputs, which stands in
-signoff/pending as `flat-setup` (see below). The final DEFs of r38 are byte
-for byte those of run r36. runs/runs.rst has the table of runs, and
-runs/signoff.csv the recorded figures.
+signoff/pending as `flat-setup` (see below). The hand-off views of both
+levels and the integration trial of two engines come from the same run, and
+its final DEFs are byte for byte those of runs r36 and r38. The release
+commit adds only documents and the records of that run to `75e1cc9`.
+runs/runs.rst has the table of runs, and runs/signoff.csv the recorded
+figures.
 
 ## Targets
 
 The following table gives every target of the specification with its figure
-from run r38. Slack is sign-off's, at SS with 5% OCV for setup and at every
+from run r39. Slack is sign-off's, at SS with 5% OCV for setup and at every
 corner for hold, over the four modes.
 
 | Target | Specification | Measured |
@@ -60,7 +66,8 @@ corner for hold, over the four modes.
   (Coney-SCE partition budgets, section 1.1). Sign-off of the top sees only the top's own
   registers, and the top's tree sets the west partitions' clock pins 28 ps
   after the east ones, so the two means lie 6.4 ps apart. Setting the pins
-  after the tree did not hold through routing (runs/r37_partition_clocks.rst).
+  after the tree did not hold through routing (Runs e5 to e7: partition clock
+  pins after the tree).
   Listed as `flat-setup`; hold is met in every mode and corner.
 - Crosstalk: the router's buffering against switching neighbours is turned
   off (tools/README.rst gives why), and sign-off analyses no crosstalk, so
@@ -70,8 +77,16 @@ corner for hold, over the four modes.
   the testbench READMEs give each with its reason. Two of them show only at
   a lane count that is not a multiple of 4.
 - The SRAM views are typical only, so paths through them are estimates with
-  a 10% derate, and the hand-off SDC files source the sign-off command's
-  helper for the port budgets.
+  a 10% derate, and SRAM power and IR drop rest on the specification's
+  estimated macro power.
+- The partition's timing models are written from its functional
+  constraints alone, as the top's layout and sign-off were built on them, so
+  its scan inputs carry functional setup arcs that the top's constraints
+  cut. The top's hand-off models read the scan constraints too.
+- In the integration trial, a mirrored engine's bumps lie 0.008 um off the
+  grid that an upright one sets, since the kit's tracks and the 50 um pitch
+  meet only in steps of 0.016 um (Run r39: integration trial of the hand-off,
+  section 3).
 
 ## Continuous integration
 
@@ -114,35 +129,42 @@ timing of the top with its four partitions, the own layout checks (SLVT
 share, monitor corners, chains and lockup latches, partition outline), the
 sum of both levels' IR drops, the scan flush, BIST and four-state runs on the
 routed netlists, the equivalence of each routed netlist with its RTL in
-functional mode and in capture mode, and the hand-off views. Run r38
-predates the capture-mode equivalence step (`make eqcheck-capture`), which
-was run on r38's netlists on its own and passed at both levels. The
-`signoff` command is the project's sign-off, and only
-its verdict SIGNOFF PASS counts as signed off. runs/signoff_sce_part.txt and
-runs/signoff_sce_top.txt hold the excerpts of run r38, and runs/signoff.csv
-its recorded figures.
+functional mode and in capture mode, the hand-off views and the integration
+trial. `make release-bars` then runs `signoff run --release` on both levels
+over the same build. The `signoff` command is the project's sign-off, and
+only its verdict SIGNOFF PASS counts as signed off. runs/signoff_sce_part.txt
+and runs/signoff_sce_top.txt hold the excerpts of run r39, including its
+release bars, and runs/signoff.csv its recorded figures.
 
 ## Hand-off
 
 `make handoff` writes each level's hand-off into `build/handoff/LEVEL/`: the
-GDS, the routed netlist, the LEF abstract, a Liberty view and a SPEF of each
-corner (SS, TT, FF, each written in a session of its own), the constraints
-of each mode, the scan chains (`chains.txt`) and the signal pin order by
-edge (`pins.txt`), with a checksum list. The SDC files source the sign-off
-command's helper (`/opt/signoff/sdc.tcl`) for the port budgets, which count
-from the mean clock arrival at the registers (Coney-SCE partition budgets, section 1.1).
+merged GDS, the routed netlist, a LEF abstract whose obstructions leave the
+monitor corners open, a Liberty model and a SPEF of each corner (SS, TT, FF,
+each written in a session of its own), stand-alone constraints of each mode
+(the port budgets' reference register resolved, no helper sourced), the
+scan chain definitions, the pin order, the bumps and a manifest with every
+file's checksum and the commit it was built from. The top's hand-off also
+holds the partition's abstract and models, which its netlist instantiates.
+The [Coney-SCE integration notes](doc/integration.rst) are the engine's datasheet for the
+chip team, and `make integration-trial` places and times two engines from
+the top's hand-off alone (run record "Run r39: integration trial of the
+hand-off"). In run r39 an
+upright and a mirrored engine kept every pin on the kit's tracks and every
+bump on one 50 um grid, and the pair met timing in all four modes at SS and
+FF with the hand-off models and SDC (worst +8.2 ps setup, +3.0 ps hold).
 
 ## Layout of the repository
 
 | Folder | Content |
 |---|---|
-| `doc/` | specification (`plan.rst`), ports and registers (`interface.rst`), partition budgets, review findings |
+| `doc/` | specification (`plan.rst`), ports and registers (`interface.rst`), integration notes (`integration.rst`), partition budgets, review findings |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | bit-exact reference model and the case generator |
 | `tb/`, `tests/` | testbenches, the project's SRAM models, generated cases, unit and four-state benches, check cases |
 | `constraints/` | SDC of each level and mode |
-| `flow/` | floorplan, power grid, scan, placement, tree, routing and view scripts, one per stage |
-| `scripts/` | own checks, the GDS merge, pictures and the pin order |
+| `flow/` | floorplan, power grid, scan, placement, tree, routing, view and hand-off scripts, one per stage, and the integration trial |
+| `scripts/` | own checks, the GDS merge, pictures, and the hand-off's abstract, pin order and chain definitions |
 | `signoff/` | sign-off configurations, locked limits and the list of open items |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools, with their versions |
@@ -160,8 +182,9 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-`make signoff` runs the whole sign-off as above, `make layout` builds both
-levels, `make handoff` the hand-off, `make cases` regenerates the test cases
+`make signoff` runs the whole sign-off as above, `make release-bars` the
+release bars after it, `make layout` builds both levels, `make handoff` the
+hand-off, `make integration-trial` the trial of two engines, `make cases` regenerates the test cases
 from the model (at `LANES` = 32), and `make doc-images` redraws the pictures
 in doc/images from the routed layouts. Make `build/` a link to a folder
 outside the checkout if the results should survive a clean clone.
