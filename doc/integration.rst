@@ -227,7 +227,8 @@ for this reason (section 12).
 Each clock domain has an active-low reset. ``core_rst_n`` and ``fab_rst_n``
 pass two-stage synchronizers inside the engine for both edges. The resets
 are independent, and may be applied alone or together at any time.
-``tap_trst_n`` clears the TAP asynchronously with TCK stopped.
+``tap_trst_n`` clears the TAP asynchronously with TCK stopped. The
+following table gives each reset's minimum length and what it clears.
 
 ===============  ==============================================  ============================
 Reset            Minimum low time                                Clears

@@ -396,6 +396,16 @@ of the runs that decided something follow the table.
      - -
      - 0
      - 9,734.6
+   * - r40
+     - both
+     - 2d1e2c3
+     - routed, GDS, whole sign-off, hand-off
+     - +5.4
+     - 0.00
+     - +8.1
+     - -
+     - 0
+     - 9,734.6
 
 Hold, overflow and DRC count are empty until the clock tree and routing have
 run. From run 16 on, slack and hold are the flow's own figures at its last
@@ -414,4 +424,8 @@ Run r39 is the release run: ``make signoff SIGNOFF_FLAGS=--record`` from a
 clean checkout of 75e1cc9 with an empty build folder (5,070 s, every step
 passed), then ``make release-bars`` on the same build (2,675 s).
 Its final DEFs are again byte for byte those of r36, so its figures equal
-r38's, and it adds the hand-off views and the integration trial.
+r38's, and it adds the hand-off views and the integration trial. Run r40 is
+the same ``make signoff`` from a clean checkout of the release tag ``v1.0``
+(4,859 s, every step passed). Its DEFs, sign-off figures, hand-off files and
+trial equal r39's; the GDS files differ only in the date stamps of their
+library and cell records.

@@ -26,7 +26,10 @@ misses setup at SS by 3.2 ps on the top's `det_data` inputs, which stands in
 signoff/pending as `flat-setup` (see below). The hand-off views of both
 levels and the integration trial of two engines come from the same run, and
 its final DEFs are byte for byte those of runs r36 and r38. The release
-commit adds only documents and the records of that run to `75e1cc9`.
+commit adds only documents and the records of that run to `75e1cc9`. Run
+r40, the same `make signoff` from a clean checkout of tag `v1.0`, passed
+every step again (4,859 s) with the same DEFs, sign-off figures, hand-off
+files and trial; only the GDS files' date stamps differ.
 runs/runs.rst has the table of runs, and runs/signoff.csv the recorded
 figures.
 
