@@ -64,7 +64,8 @@ sce_top_VIEWS    := $(BUILD)/sce_part/views/sce_part.lef $(foreach corner,SS TT 
 sce_top_CHAINS   := $(BUILD)/sce_part/scan/chains.txt
 
 level_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
-            NETLIST=$($(1)_NETLIST) SDC=$($(1)_SDC) SCAN_SDC=$($(1)_SCAN) SHIFT_SDC=$($(1)_SHIFT) $($(1)_ENV)
+            NETLIST=$($(1)_NETLIST) SDC=$($(1)_SDC) SCAN_SDC=$($(1)_SCAN) SHIFT_SDC=$($(1)_SHIFT) $($(1)_ENV) \
+            ECO_SETTINGS=$(ECO_SETTINGS)
 
 # ---------------------------------------------------------------------------
 # Stages
@@ -82,6 +83,11 @@ $(BUILD)/$(1)/pnr/$(call stage_id,$(2)).odb: $(call sums,$(FLOW_DIR)/$(3).tcl $(
 	@grep -h '^\[$(call stage_id,$(2))\]' $(BUILD)/$(1)/logs/$(call stage_id,$(2)).log || true
 endef
 
+# The ECO of the last stage reads the extraction rules, the options of its
+# repairs kept with the tools, and a level's own edits if it has them.
+ECO_SETTINGS := $(FLOW_DIR)/../tools/eco_settings.tcl
+ECO_INPUTS   := $(PLATFORM_DIR)/rcx_patterns.rules $(ECO_SETTINGS)
+
 define layout_level
 $(eval $(call layout_stage,$(1),1,$(1)/floorplan,$($(1)_NETLIST)))
 $(eval $(call layout_stage,$(1),2,$(1)/pdn,$(call stage_file,$(1),1_floorplan)))
@@ -92,7 +98,8 @@ $(eval $(call layout_stage,$(1),6,$(1)/detail_place,$(call stage_file,$(1),5_sca
 $(eval $(call layout_stage,$(1),7,common/cts,$(call stage_file,$(1),6_detail_place) $($(1)_SCAN) $($(1)_SHIFT) $($(1)_CAPTURE)))
 $(eval $(call layout_stage,$(1),8,common/global_route,$(call stage_file,$(1),7_cts) $($(1)_SCAN) $($(1)_SHIFT) $($(1)_CAPTURE)))
 $(eval $(call layout_stage,$(1),9,common/detail_route,$(call stage_file,$(1),8_global_route) $($(1)_SCAN) $($(1)_SHIFT) $($(1)_CAPTURE)))
-$(eval $(call layout_stage,$(1),10,common/finish,$(call stage_file,$(1),9_detail_route) $($(1)_SCAN) $($(1)_SHIFT) $($(1)_CAPTURE)))
+$(eval $(call layout_stage,$(1),10,common/finish,$(call stage_file,$(1),9_detail_route) $($(1)_SCAN) $($(1)_SHIFT) $($(1)_CAPTURE) \
+    $(ECO_INPUTS) $(wildcard $(FLOW_DIR)/$(1)/eco.tcl)))
 endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))

@@ -10,6 +10,13 @@ synth = "build/sce_part/synth/sce_part.v"
 def   = "build/sce_part/final/sce_part.def"
 gds   = "build/sce_part/final/sce_part.gds"
 
+# The last stage's ECO against the routed design that it starts from. The
+# start is the DEF written beside the routed database, since the sign-off
+# tools cannot read that database's newer schema.
+[frozen]
+start = "build/sce_part/pnr/9_detail_route.def"
+keep  = ["ports", "logic", "pins", "pin_order", "outline"]
+
 # Modes
 [[mode]]
 name = "func"

@@ -11,6 +11,13 @@ synth = "build/sce_top/synth/sce_top.v"
 def   = "build/sce_top/final/sce_top.def"
 gds   = "build/sce_top/final/sce_top.gds"
 
+# The last stage's ECO against the routed design that it starts from. The
+# start is the DEF written beside the routed database, since the sign-off
+# tools cannot read that database's newer schema.
+[frozen]
+start = "build/sce_top/pnr/9_detail_route.def"
+keep  = ["ports", "logic", "pins", "pin_order", "outline"]
+
 # Modes
 [[mode]]
 name = "func"
