@@ -20,7 +20,8 @@ stage_id       = $(word $(1),1_floorplan 2_pdn 3_scan_swap 4_place 5_scan_stitch
 .PHONY: layout layout-part layout-top check-floorplan check-floorplan-part check-floorplan-top FORCE
 
 layout: layout-part layout-top
-layout-part: $(BUILD)/sce_part/final/sce_part.gds $(foreach corner,SS TT FF,$(BUILD)/sce_part/views/sce_part_$(corner).lib) \
+layout-part: $(BUILD)/sce_part/final/sce_part.gds $(foreach corner,SS TT FF,$(BUILD)/sce_part/views/sce_part_$(corner).lib \
+               $(BUILD)/sce_part/views/sce_part_$(corner).latency) \
              $(foreach stage,2_pdn 6_detail_place 10_finish,$(BUILD)/sce_part/images/$(stage).png)
 layout-top: $(BUILD)/sce_top/final/sce_top.gds $(foreach stage,2_pdn 6_detail_place 10_finish,$(BUILD)/sce_top/images/$(stage).png)
 placed-part: $(BUILD)/sce_part/pnr/6_detail_place.def
@@ -60,7 +61,8 @@ sce_top_SHIFT    := constraints/sce_top.shift.sdc
 sce_top_CAPTURE  := constraints/sce_top.capture.sdc
 sce_top_ENV       = PART_VIEWS=$(BUILD)/sce_part/views PART_CHAINS=$(BUILD)/sce_part/scan/chains.txt \
                     CAPTURE_SDC=$(sce_top_CAPTURE)
-sce_top_VIEWS    := $(BUILD)/sce_part/views/sce_part.lef $(foreach corner,SS TT FF,$(BUILD)/sce_part/views/sce_part_$(corner).lib)
+sce_top_VIEWS    := $(BUILD)/sce_part/views/sce_part.lef $(foreach corner,SS TT FF,$(BUILD)/sce_part/views/sce_part_$(corner).lib \
+                    $(BUILD)/sce_part/views/sce_part_$(corner).latency) $(FLOW_DIR)/common/partition_clocks.tcl
 sce_top_CHAINS   := $(BUILD)/sce_part/scan/chains.txt
 
 level_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -131,7 +133,7 @@ $(BUILD)/$(1)/views/$(1)_$(2).lib: $(call sums,$(FLOW_DIR)/common/views.tcl $(FL
 	@echo "layout: $(1) view $(2)"
 	@VIEW_CORNER=$(2) MODEL_EXTRA_SDC="$($(1)_MODEL_EXTRA)" $(call level_env,$(1)) $$(call pnr_run,$(BUILD)/$(1)/logs/views_$(2).log,$(FLOW_DIR)/common/views.tcl) \
 	   || { tail -20 $(BUILD)/$(1)/logs/views_$(2).log; exit 1; }
-$(BUILD)/$(1)/views/$(1)_$(2).spef: $(BUILD)/$(1)/views/$(1)_$(2).lib ;
+$(BUILD)/$(1)/views/$(1)_$(2).spef $(BUILD)/$(1)/views/$(1)_$(2).latency: $(BUILD)/$(1)/views/$(1)_$(2).lib ;
 endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call level_view,$(level),$(corner)))))
@@ -189,12 +191,14 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call handoff_chains,$(level))))
 
 handoff_files = $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/$(1).v \
     $(BUILD)/$(1)/handoff/$(1).lef $(BUILD)/$(1)/handoff/monitor_corners.txt $(BUILD)/$(1)/handoff/scan_chains.txt \
-    $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib $(BUILD)/$(1)/views/$(1)_$(corner).spef)
+    $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib $(BUILD)/$(1)/views/$(1)_$(corner).spef \
+      $(BUILD)/$(1)/views/$(1)_$(corner).latency)
 handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(1)/handoff/$(1).$(mode).sdc)
 
 # The top's netlist instantiates the partition, whose views go with it.
 sce_top_HANDOFF_EXTRA = $(BUILD)/sce_top/pdn/bumps.tsv
-sce_top_HANDOFF_PART  = $(BUILD)/sce_part/handoff/sce_part.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/sce_part/views/sce_part_$(corner).lib)
+sce_top_HANDOFF_PART  = $(BUILD)/sce_part/handoff/sce_part.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/sce_part/views/sce_part_$(corner).lib \
+                          $(BUILD)/sce_part/views/sce_part_$(corner).latency)
 
 define handoff_level
 .PHONY: handoff-$(1)

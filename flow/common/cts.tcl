@@ -21,6 +21,15 @@ set_wire_rc -clock -layer $clock_layer
 clock_tree_synthesis -max_skew $clock_max_skew -max_sink_slew $clock_max_slew
 attach_macro_clocks $macro_clocks
 
+# Partition clock pins on branches of their own
+if {[info exists partition_clock]} {
+  source $::env(FLOW_DIR)/common/partition_clocks.tcl
+  set latency_table [read_latency_table $part_views/${partition_master}_[lindex $timing_corners 0].latency]
+  set branches [build_partition_branches $partition_clock $partition_clock [lindex $timing_corners 0] \
+    $latency_table $branch_ratio(placement) $branch_cells {estimate_parasitics -placement}]
+  set_dont_touch [lmap inst $branches {$inst getName}]
+}
+
 # Port budgets count from the mean arrival of the registers' clocks, so the
 # constraints are read again now that the tree is built.
 set ::clock_tree_built 1

@@ -45,3 +45,23 @@ write_spef $build_dir/views/${design}_$corner.spef
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/views/$design.lef
 }
+
+# Mean clock arrival at the registers
+# The model's clock tree arcs hold the earliest and the latest register
+# without derates, which bound the registers but are not their mean. Port
+# budgets and the balance of a partition's clock pin against the top's
+# registers rest on the mean midway between early and late, which this
+# table gives for each clock port at a range of edge rates on the port.
+set latency_slews {0 10 20 30 40 60 80}
+set out [open $build_dir/views/${design}_$corner.latency w]
+puts $out "# clock  edge (ps)  mean arrival (ps), midway between early and late, corner $corner"
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set ports [get_property $clock sources]
+  if {![llength $ports]} { continue }
+  foreach slew $latency_slews {
+    set_input_transition $slew $ports
+    puts $out [format "%-10s %6.1f %9.2f" $name $slew [mean_clock_arrival $name]]
+  }
+}
+close $out

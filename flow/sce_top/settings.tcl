@@ -158,6 +158,37 @@ set modes_before_tree 1
 set clock_max_skew  25.0
 set clock_max_slew  45.0
 
+# Partition clock branches, built after the tree from the root net near the
+# centre of the four pins: the drivers in the channel's row islands mirrored
+# about the centre, the repeaters beside the pins. The
+# first cell of each list is the one built; the rest are tried by size.
+# Branches that still come late even at their fastest make the register tree
+# wait behind a cell on the root net. Offsets are in um, the threshold in ps.
+set partition_clock core_clk
+set branch_cells [dict create \
+  driver_cells   {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL BUFx10_ASAP7_75t_SL
+                  BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL
+                  HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL} \
+  repeater_cells {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL BUFx10_ASAP7_75t_SL
+                  BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL} \
+  wait_cells     {BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+                  BUFx16f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL} \
+  wait_threshold 2.0 \
+  driver_offset  19.2 \
+  strip_offset   2.0 \
+  reach          6.0 \
+  aim            -4.0]
+
+# Routed over estimated clock arrival at SS, by which the branches are aimed
+# before routing: the partition pins' lead on the top's registers came out
+# at 0.92 of its estimate at placement in run x3, the first run with these
+# branches. They are aimed 4 ps early (aim, in ps), within the spread that
+# run x4 left after routing, since the ECO can only slow a branch by a
+# slower flavour of its cells. In the ECO a branch is changed only where its
+# partition misses by more than the tolerance (ps).
+set branch_ratio(placement) 0.92
+set branch_tolerance        2.0
+
 # Sign-off of run r34 met hold by 0.45 ps and flat timing missed it by
 # 0.5 ps on the replay stream's port registers, and setup by 0.9 ps on the
 # same registers: both margins leave room for the difference between the
