@@ -190,6 +190,45 @@ set crossings {}
 foreach side $sides { dict set crossings $side [crossing_rows $side $path_count] }
 
 # ---------------------------------------------------------------------------
+# Clock arrival by group of registers
+# ---------------------------------------------------------------------------
+# Mean arrival of each clock's rising edge at the top's own registers, at
+# each partition's and at all, midway between early and late: the port
+# budgets count from the last, the top's sign-off from the first.
+proc arrival_groups {clock partitions} {
+  set sums {}
+  set counts {}
+  foreach pin [all_registers -rise_clock [get_clocks $clock] -clock_pins -edge_triggered] {
+    set name [get_full_name $pin]
+    set group top
+    foreach partition $partitions {
+      if {[string first $partition/ $name] == 0} { set group $partition }
+    }
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {abs($early) > 1e10 || abs($late) > 1e10} { continue }
+    foreach key [list $group all] {
+      dict incr counts $key
+      set sum [expr {[dict exists $sums $key] ? [dict get $sums $key] : 0.0}]
+      dict set sums $key [expr {$sum + ($early + $late) / 2.0}]
+    }
+  }
+  set rows {}
+  foreach key [concat top $partitions all] {
+    if {![dict exists $counts $key]} { continue }
+    lappend rows [list $key [dict get $counts $key] [expr {[dict get $sums $key] / [dict get $counts $key]}]]
+  }
+  return $rows
+}
+
+set arrival_rows {}
+foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+  if {[catch {arrival_groups $clock $partitions} rows]} { fail_run "clock arrivals of $clock: $rows" }
+  foreach row $rows { lappend arrival_rows [list $clock {*}$row] }
+}
+if {![llength $arrival_rows]} { fail_run "no clock reaches a register" }
+
+# ---------------------------------------------------------------------------
 # Reports
 # ---------------------------------------------------------------------------
 file mkdir $out_dir
@@ -203,6 +242,15 @@ puts $channel "partition    $part_netlist"
 puts $channel "parasitics   [expr {$parasitics eq "spef" ? "$top_spef, $part_spef" : "none"}]"
 puts $channel "clocks       $clocks"
 puts $channel "constraints  $sdc_files"
+puts $channel ""
+puts $channel "Mean clock arrival midway between early and late (ps)"
+set top_means {}
+foreach row $arrival_rows {
+  lassign $row clock group count mean
+  if {$group eq "top"} { dict set top_means $clock $mean }
+  set offset [expr {[dict exists $top_means $clock] ? [format %+.1f [expr {$mean - [dict get $top_means $clock]}]] : "-"}]
+  puts $channel [format "  %-9s %-8s %7d %8.1f %7s" $clock $group $count $mean $offset]
+}
 puts $channel ""
 foreach side $sides {
   puts $channel "Worst [dict get $names $side] paths across a partition boundary (ps)"
