@@ -120,7 +120,7 @@ ci-early-top: layout-top
 # does not measure. The top's run reads the partition's, so the partition
 # goes first, and signoff-top alone reads the last one. A level whose failing
 # items all stand in signoff/pending ends OPEN, which exits 0.
-SIGNOFF_STEPS ?= signoff-part signoff-top flat-timing check-layout ir-sum scan-flush \
+SIGNOFF_STEPS ?= signoff-part signoff-top flat-timing crosstalk check-layout ir-sum scan-flush \
                  netlist-bist netlist-bist-fault netlist-xcheck eqcheck-final eqcheck-capture handoff \
                  integration-trial
 

@@ -196,8 +196,12 @@ check-layout-placed:
 CHECKS_BAD := $(CHECKS_OUT)/bad
 
 checks-test: SHELL := /bin/bash
-checks-test: checks-placed
-	@$(PYTHON) tests/checks/bad_inputs.py --build $(BUILD) --out $(CHECKS_BAD)
+# CHECKS_ONLY=crosstalk runs the crosstalk cases alone, on a routed build
+# without the placed views.
+CHECKS_ONLY ?=
+
+checks-test: $(if $(CHECKS_ONLY),,checks-placed)
+	@$(PYTHON) tests/checks/bad_inputs.py --build $(BUILD) --out $(CHECKS_BAD) $(addprefix --only ,$(CHECKS_ONLY))
 	@failed=0; \
 	 while IFS=$$'\t' read -r name target expect pattern variables; do \
 	    log=$(CHECKS_BAD)/$$name.log; \
@@ -207,4 +211,142 @@ checks-test: checks-placed
 	    printf '%-4s  %-18s %-13s %-5s %s\n' $$verdict $$name $$target $$expect "$$(grep -Em1 "$$pattern" $$log | cut -c1-90)"; \
 	 done < $(CHECKS_BAD)/cases.tsv; \
 	 echo "check cases: $$failed failed"; \
+	 [ $$failed -eq 0 ]
+
+# ---------------------------------------------------------------------------
+# Crosstalk bound
+# ---------------------------------------------------------------------------
+.PHONY: crosstalk crosstalk-sessions crosstalk-flat-sessions crosstalk-report
+
+XTALK_LEVELS        ?= sce_part sce_top flat
+XTALK_MODES         ?= func shift capture bist
+XTALK_CORNERS       ?= SS FF
+XTALK_SETUP_FACTOR  ?= 2.0
+XTALK_HOLD_FACTOR   ?= 0.0
+XTALK_NOMINAL       ?= yes
+XTALK_PARTITIONS    ?= u_part0 u_part1 u_part2 u_part3
+XTALK_TOP_NETS      ?= 20
+XTALK_PART_NETLIST  ?= $(PART_SIGNOFF_RUN)/layout/final.v
+XTALK_TOP_NETLIST   ?= $(TOP_SIGNOFF_RUN)/layout/final.v
+XTALK_PART_SPEF_DIR ?= $(PART_SIGNOFF_RUN)/parasitics
+XTALK_TOP_SPEF_DIR  ?= $(TOP_SIGNOFF_RUN)/parasitics
+XTALK_PART_VIEWS    ?= $(BUILD)/sce_part/views
+XTALK_PART_CONFIG   ?= signoff/sce_part.toml
+XTALK_TOP_CONFIG    ?= signoff/sce_top.toml
+XTALK_OUT           ?= $(CHECKS_OUT)/crosstalk
+
+# The constraints of a mode, $(2), as the sign-off configuration $(1) lists them
+xtalk_sdc = $(shell $(PYTHON) -c 'import sys, tomllib; \
+    modes = {m["name"]: m["sdc"] for m in tomllib.load(open(sys.argv[1], "rb"))["mode"]}; \
+    print(" ".join(modes.get(sys.argv[2], ["no-constraints-for-" + sys.argv[2]])))' $(1) $(2))
+
+xtalk_config = $(if $(filter sce_part,$(1)),$(XTALK_PART_CONFIG),$(XTALK_TOP_CONFIG))
+xtalk_tables = $(if $(filter flat,$(1)),sce_top sce_part,$(1))
+xtalk_table_args = $(if $(filter flat,$(1)),--table $(XTALK_OUT)/sce_top.$(2).tsv \
+    $(foreach name,$(XTALK_PARTITIONS),--table $(name)=$(XTALK_OUT)/sce_part.$(2).tsv),--table $(XTALK_OUT)/$(1).$(2).tsv)
+
+# Coupling share of one level's SPEF: $(1) level, $(2) corner, $(3) SPEF folder
+define xtalk_share
+$(XTALK_OUT)/$(1).$(2).share.rc: FORCE_CHECKS
+	@mkdir -p $$(@D)
+	@rm -f $(XTALK_OUT)/$(1).$(2).tsv
+	@$(PYTHON) scripts/coupling_share.py report $(3)/$(2).spef --top $(XTALK_TOP_NETS) \
+	  --table $(XTALK_OUT)/$(1).$(2).tsv --report $(XTALK_OUT)/$(1).$(2).share.rpt \
+	  > $(XTALK_OUT)/$(1).$(2).share.log 2>&1; \
+	 echo $$$$? > $$@
+endef
+
+# $(1) level, $(2) mode, $(3) corner. As in flat timing, a session keeps its
+# exit code for the report and never stops make. Its run time in seconds
+# goes beside it, and the share script then reads the nets of its worst path.
+# The flat sessions find both levels' share tables made by the level phase.
+define xtalk_session
+$(XTALK_OUT)/$(1).$(2).$(3).rc: $(if $(filter flat,$(1)),,$(XTALK_OUT)/$(1).$(3).share.rc) FORCE_CHECKS
+	@mkdir -p $$(@D)
+	@rm -f $(XTALK_OUT)/$(1).$(2).$(3).sum $(XTALK_OUT)/$(1).$(2).$(3).nets $(XTALK_OUT)/$(1).$(2).$(3).path.rpt
+	@start=$$$$(date +%s); \
+	 PLATFORM_DIR=$(PLATFORM_DIR) XTALK_LEVEL=$(1) XTALK_MODE=$(2) XTALK_CORNER=$(3) XTALK_OUT=$(XTALK_OUT) \
+	  XTALK_PYTHON=$(PYTHON) XTALK_NOMINAL=$(XTALK_NOMINAL) XTALK_PARTITIONS="$(XTALK_PARTITIONS)" \
+	  XTALK_SETUP_FACTOR=$(XTALK_SETUP_FACTOR) XTALK_HOLD_FACTOR=$(XTALK_HOLD_FACTOR) \
+	  XTALK_PART_NETLIST=$(XTALK_PART_NETLIST) XTALK_TOP_NETLIST=$(XTALK_TOP_NETLIST) \
+	  XTALK_PART_SPEF=$(XTALK_PART_SPEF_DIR)/$(3).spef XTALK_TOP_SPEF=$(XTALK_TOP_SPEF_DIR)/$(3).spef \
+	  XTALK_PART_VIEW=$(XTALK_PART_VIEWS)/sce_part_$(3).lib \
+	  XTALK_SDC="$(call xtalk_sdc,$(call xtalk_config,$(1)),$(2))" \
+	  $(STA) -no_init -no_splash -exit scripts/crosstalk.tcl > $(XTALK_OUT)/$(1).$(2).$(3).log 2>&1; \
+	 rc=$$$$?; \
+	 echo $$$$(( $$$$(date +%s) - start )) > $(XTALK_OUT)/$(1).$(2).$(3).time; \
+	 if [ $$$$rc -le 1 ] && [ -s $(XTALK_OUT)/$(1).$(2).$(3).nets ]; then \
+	    $(PYTHON) scripts/coupling_share.py path $(XTALK_OUT)/$(1).$(2).$(3).nets $(call xtalk_table_args,$(1),$(3)) \
+	      --label "$(1) $(2) $(3)" --report $(XTALK_OUT)/$(1).$(2).$(3).path.rpt >> $(XTALK_OUT)/$(1).$(2).$(3).log 2>&1 || rc=2; \
+	 fi; \
+	 echo $$$$rc > $$@
+endef
+
+XTALK_SHARES := $(sort $(foreach level,$(XTALK_LEVELS),$(foreach corner,$(XTALK_CORNERS),\
+    $(foreach table,$(call xtalk_tables,$(level)),$(table).$(corner)))))
+XTALK_RUNS   := $(foreach level,$(XTALK_LEVELS),$(foreach mode,$(XTALK_MODES),$(foreach corner,$(XTALK_CORNERS),$(level).$(mode).$(corner))))
+XTALK_SPEF_DIR = $(if $(filter sce_part,$(1)),$(XTALK_PART_SPEF_DIR),$(XTALK_TOP_SPEF_DIR))
+
+$(foreach share,$(XTALK_SHARES),$(eval $(call xtalk_share,$(basename $(share)),$(subst .,,$(suffix $(share))),$(call XTALK_SPEF_DIR,$(basename $(share))))))
+$(foreach run,$(XTALK_RUNS),$(eval $(call xtalk_session,$(word 1,$(subst ., ,$(run))),$(word 2,$(subst ., ,$(run))),$(word 3,$(subst ., ,$(run))))))
+
+# A level session takes 1.2 to 1.4 GB and about two minutes, a flat one
+# 4.7 GB and five, so the flat sessions run apart, four at a time.
+XTALK_JOBS      ?= 8
+XTALK_FLAT_JOBS ?= 4
+
+crosstalk-sessions: $(foreach run,$(filter-out flat.%,$(XTALK_RUNS)),$(XTALK_OUT)/$(run).rc) \
+                    $(foreach share,$(XTALK_SHARES),$(XTALK_OUT)/$(share).share.rc)
+crosstalk-flat-sessions: $(foreach run,$(filter flat.%,$(XTALK_RUNS)),$(XTALK_OUT)/$(run).rc)
+
+crosstalk:
+	@$(MAKE) --no-print-directory -f $(CHECKS_MK) -j$(XTALK_JOBS) crosstalk-sessions
+	@$(MAKE) --no-print-directory -f $(CHECKS_MK) -j$(XTALK_FLAT_JOBS) crosstalk-flat-sessions
+	@$(MAKE) --no-print-directory -f $(CHECKS_MK) crosstalk-report
+
+# A missed bound counts as open, not failed, while a row crosstalk-bound
+# stands in the pending list with the miss and its reason. Errors always
+# fail.
+XTALK_PENDING     ?= signoff/pending
+XTALK_PENDING_ROW ?= crosstalk-bound
+
+crosstalk-report:
+	@failed=0; open=0; \
+	 for share in $(XTALK_SHARES); do \
+	    rc=$$(cat $(XTALK_OUT)/$$share.share.rc 2>/dev/null || echo missing); \
+	    [ "$$rc" = 0 ] && [ -s $(XTALK_OUT)/$$share.tsv ] && continue; \
+	    printf '%-16s ERROR  exit %s: %s\n' "$$share share" "$$rc" "$$(grep -h 'COUPLING ERROR' $(XTALK_OUT)/$$share.share.log 2>/dev/null | head -1)"; \
+	    failed=$$((failed + 1)); \
+	 done; \
+	 printf '%-8s %-8s %-3s %-5s %4s %9s %10s %9s  %-7s %6s  %s\n' level mode cor check x "bound WNS" "bound TNS" nominal verdict "time s" "worst path: dominated nets, largest pair"; \
+	 listed=$$(grep -c '^$(XTALK_PENDING_ROW)' $(XTALK_PENDING) 2>/dev/null); \
+	 for run in $(XTALK_RUNS); do \
+	    stem=$(XTALK_OUT)/$$run; \
+	    rc=$$(cat $$stem.rc 2>/dev/null || echo missing); \
+	    dominance=$$(grep -h '^dominance ' $$stem.log 2>/dev/null | tail -1); \
+	    if [ -s $$stem.sum ] && [ -n "$$dominance" ] && { [ "$$rc" = 0 ] || { [ "$$rc" = 1 ] && grep -q '^XTALK MISSED:' $$stem.log; }; }; then \
+	        set -- $$dominance; \
+	        printf '%s %6s  %s nets, %s\n' "$$(head -1 $$stem.sum)" "$$(cat $$stem.time)" "$$2" "$$3"; \
+	    else \
+	        reason=$$(grep -h -E '(XTALK|COUPLING) ERROR' $$stem.log 2>/dev/null | head -1); \
+	        printf '%-20s ERROR  exit %s: %s\n' $$run "$$rc" "$${reason:-no verdict in $$stem.log}"; \
+	        failed=$$((failed + 1)); \
+	        continue; \
+	    fi; \
+	    [ "$$rc" = 0 ] && continue; \
+	    if [ "$${listed:-0}" -gt 0 ]; then \
+	        echo "  open: $$(grep -h '^XTALK MISSED:' $$stem.log | head -1 | sed 's/^XTALK MISSED: //'), listed as $(XTALK_PENDING_ROW) in $(XTALK_PENDING)"; \
+	        open=$$((open + 1)); \
+	    else \
+	        failed=$$((failed + 1)); \
+	    fi; \
+	 done; \
+	 for level in $(XTALK_LEVELS); do \
+	    worst=$$(for run in $(XTALK_RUNS); do case $$run in $$level.*) head -1 $(XTALK_OUT)/$$run.sum 2>/dev/null;; esac; done | sort -s -g -k6,6 | head -1); \
+	    [ -n "$$worst" ] || continue; \
+	    set -- $$worst; \
+	    echo "$$level: worst bound $$6 ps in $$2 at $$3 ($$4)"; \
+	    grep -h -E '^(path|largest pair):' $(XTALK_OUT)/$$level.$$2.$$3.path.rpt 2>/dev/null | sed 's/^/  /'; \
+	 done; \
+	 echo "crosstalk: $$failed failed among $(words $(XTALK_RUNS)) sessions and $(words $(XTALK_SHARES)) share reports, $$open open on a listed miss, reports in $(XTALK_OUT)"; \
 	 [ $$failed -eq 0 ]

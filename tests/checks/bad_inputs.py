@@ -105,12 +105,56 @@ def cell_fields(line):
 
 
 # ---------------------------------------------------------------------------
+# SPEF editing
+# ---------------------------------------------------------------------------
+# Each net of a SPEF through an edit of its coupling capacitors: the edit
+# takes the value and returns the new one, or None to drop the capacitor.
+# The net's *D_NET total follows the change.
+def edit_coupling(source, target, edit):
+    with open(source) as reading, open(target, "w") as writing:
+        net = []
+        for line in reading:
+            if line.startswith("*D_NET "):
+                net = [line]
+                continue
+            if not net:
+                writing.write(line)
+                continue
+            net.append(line)
+            if line.startswith("*END"):
+                writing.write("".join(edited_net(net, edit)))
+                net = []
+
+
+def edited_net(lines, edit):
+    head = lines[0].split()
+    change = 0.0
+    section = None
+    out = []
+    for line in lines[1:]:
+        fields = line.split()
+        if line.startswith("*"):
+            section = fields[0]
+        elif section == "*CAP" and len(fields) == 4:
+            value = float(fields[3])
+            changed = edit(value)
+            if changed is None:
+                change -= value
+                continue
+            change += changed - value
+            line = f"{fields[0]} {fields[1]} {fields[2]} {changed:.6g}\n"
+        out.append(line)
+    return [f"*D_NET {head[1]} {float(head[2]) + change:.6g}\n"] + out
+
+
+# ---------------------------------------------------------------------------
 # Cases
 # ---------------------------------------------------------------------------
 def main():
     parser = argparse.ArgumentParser(description="Faulty copies of good check inputs")
     parser.add_argument("--build", default="build")
     parser.add_argument("--out", default="build/checks/bad")
+    parser.add_argument("--only", choices=["crosstalk"], help="the crosstalk cases alone, which need a routed build only")
     args = parser.parse_args()
 
     build = Path(args.build)
@@ -125,7 +169,10 @@ def main():
     top_chains = build / "sce_top/scan/chains.txt"
     placed = build / "checks/placed"
     report = build / "signoff/early_sce_part/report.json"
-    for path in (part_def, part_floorplan, top_def, top_chains, report, placed / "sce_top/parasitics/SS.spef"):
+    routed_spef = build / "signoff/sce_part/parasitics/SS.spef"
+    needed = [routed_spef] if args.only else [part_def, part_floorplan, top_def, top_chains, report,
+                                               placed / "sce_top/parasitics/SS.spef", routed_spef]
+    for path in needed:
         if not path.is_file():
             sys.exit(f"bad_inputs: no good input at {path}")
 
@@ -133,7 +180,8 @@ def main():
 
     # Each case runs one make target and must end as expected, with the
     # pattern in its output. The layout checks read the placed levels.
-    targets = {"part": "check-layout", "top": "check-layout", "ir": "ir-sum", "flat": "flat-timing"}
+    targets = {"part": "check-layout", "top": "check-layout", "ir": "ir-sum", "flat": "flat-timing",
+               "xtalk": "crosstalk"}
     placed_layout = dict(CHECK_PART_DEF=part_def, CHECK_TOP_DEF=top_def)
 
     def case(name, pattern, expect="fail", **variables):
@@ -142,7 +190,14 @@ def main():
             variables = {**placed_layout, **variables}
         if target == "flat-timing":
             variables = {**variables, "FLAT_OUT": out / name}
+        if target == "crosstalk":
+            variables = {**variables, "XTALK_OUT": out / name}
         cases.append((name, target, expect, pattern, " ".join(f"{key}={value}" for key, value in variables.items())))
+
+    crosstalk_cases(case, out, routed_spef)
+    if args.only:
+        write_cases(cases, out)
+        return
 
     # Cell mix: two cells in five become SLVT where the kit has the cell.
     slvt = lef_macros(KIT_LEF / "asap7sc7p5t_28_SL_1x_220121a.lef")
@@ -305,10 +360,60 @@ def main():
     (out / "sce_top.toml").write_text(config)
     case("flat_hold", r"^func +FF .*FAIL$", **{**flat, "FLAT_MODES": "func", "FLAT_CONFIG": out / "sce_top.toml"})
 
+    write_cases(cases, out)
+
+
+def write_cases(cases, out):
     with open(out / "cases.tsv", "w") as handle:
         for row in cases:
             handle.write("\t".join(row) + "\n")
     print(f"bad_inputs: {len(cases)} cases in {out}")
+
+
+# Crosstalk: the routed partition at SS in func, its SPEF without coupling,
+# with the coupling 20 times over, with a broken line, with every second
+# net left out or with every net renamed, and a timer that ends with 1 and
+# no verdict. A miss fails unless a pending row names it. Hold at FF with
+# the coupling taken once, as in sign-off, must pass.
+def crosstalk_cases(case, out, routed_spef):
+    (out / "pending_none").write_text("")
+    (out / "pending_listed").write_text("crosstalk-bound      case row: the bound is missed on purpose\n")
+    xtalk = dict(XTALK_LEVELS="sce_part", XTALK_MODES="func", XTALK_CORNERS="SS", XTALK_NOMINAL="no",
+                 XTALK_PENDING=out / "pending_none")
+
+    def spef_copy(name, edit):
+        (out / name).mkdir()
+        edit_coupling(routed_spef, out / name / "SS.spef", edit)
+        return {**xtalk, "XTALK_PART_SPEF_DIR": out / name}
+
+    case("xtalk_no_coupling", r"XTALK ERROR: coupling summary .* holds no coupling capacitance",
+         **spef_copy("uncoupled", lambda value: None))
+    scaled = spef_copy("scaled", lambda value: 20 * value)
+    case("xtalk_scaled", r"^sce_part +func +SS +setup .* FAIL", **scaled)
+    case("xtalk_scaled_open", r"^  open: sce_part func SS: setup bound", expect="pass",
+         **{**scaled, "XTALK_PENDING": out / "pending_listed"})
+    case("xtalk_no_spef", r"XTALK ERROR: no parasitics of sce_part", **{**xtalk, "XTALK_PART_SPEF_DIR": out / "none"})
+
+    (out / "garbled").mkdir()
+    spef = routed_spef.read_text()
+    at = spef.index("\n*CAP\n") + len("\n*CAP\n")
+    (out / "garbled/SS.spef").write_text(spef[:at] + "1 2 3 4 5\n" + spef[at:])
+    case("xtalk_garbled", r"COUPLING ERROR: .*unparsed line", **{**xtalk, "XTALK_PART_SPEF_DIR": out / "garbled"})
+
+    (out / "halved").mkdir()
+    nets = spef.split("\n*D_NET ")
+    (out / "halved/SS.spef").write_text("\n*D_NET ".join(nets[:1] + nets[2::2]))
+    case("xtalk_bare_spef", r"XTALK ERROR: .* nets have no parasitics", **{**xtalk, "XTALK_PART_SPEF_DIR": out / "halved"})
+
+    # The timer crashes on coupling capacitors of a net that the netlist
+    # lacks once it keeps them, here with every net renamed.
+    (out / "unnamed").mkdir()
+    (out / "unnamed/SS.spef").write_text(spef.replace("\n*D_NET *", "\n*D_NET gone_"))
+    case("xtalk_crash", r"^sce_part\.func\.SS +ERROR +exit 1[0-9][0-9]: no verdict", **{**xtalk, "XTALK_PART_SPEF_DIR": out / "unnamed"})
+
+    case("xtalk_no_verdict", r"^sce_part\.func\.SS +ERROR +exit 1: no verdict", STA="false",
+         **{**xtalk, "XTALK_PENDING": out / "pending_listed"})
+    case("xtalk_good", r"^crosstalk: 0 failed", expect="pass", **{**xtalk, "XTALK_CORNERS": "FF", "XTALK_HOLD_FACTOR": "1.0"})
 
 
 if __name__ == "__main__":
