@@ -51,9 +51,14 @@ so that the engine's mean (522.9 ps) lay 6.4 ps after the top's own. The
 missed by 3.2 ps against the engine's mean. Setting each partition pin after
 the tree, by a copy of a cell nearer the root or a delay cell ahead of the
 pin's leaf, brought all four within 4 ps of the target on the placement's
-wire estimates, but not on the routed layout (runs e5 and e7). The balance
-of the partitions against the top's registers therefore stays open, and
-flat timing keeps the engine's mean as its reference.
+wire estimates, but not on the routed layout (runs e5 and e7). From
+release 1.1 the partition pins hang on branches of their own from the top's
+root net, aimed at the mean of the top's registers with the partition's
+mean insertion delay from its views' latency tables. In run r41 flat timing
+found the partitions' registers 0.8 to 3.6 ps before the top's own at SS,
+the engine's mean 1.6 ps before it, and setup met by 11.0 ps (Runs x1 to x5
+and r41: partition clock pins on branches of their own). Flat timing keeps
+the engine's mean as its reference.
 
 2 Derivation
 ============

@@ -9,7 +9,7 @@ Coney-SCE integration notes
 The engine ``sce_top`` is one hard macro of 397.794 x 347.760 um on ASAP7,
 with its four ``sce_part`` partitions and all 28 SRAMs inside. The chip
 places two of them, one per detector. Every figure below comes from the
-routed layout of run r39 and from ``make handoff`` on it, unless a section
+routed layout of run r41 and from ``make handoff`` on it, unless a section
 names another run.
 
 1 Deliverables
@@ -30,6 +30,9 @@ File                               Content
 ``sce_top_SS.lib`` and TT, FF      timing models, each written in a session with one corner
                                    loaded, from constraints without a driving cell
 ``sce_top_SS.spef`` and TT, FF     parasitics of the top's own nets
+``sce_top_SS.latency`` and TT, FF  mean arrival of each clock at the top's own registers,
+                                   midway between early and late, for edges of 0 to 80 ps
+                                   on its pin
 ``sdc/sce_top.MODE.sdc``           stand-alone constraints of func, shift, capture and bist
 ``pins.txt``                       every signal pin with its edge, order, interface,
                                    direction, layer and position
@@ -37,8 +40,8 @@ File                               Content
 ``monitor_corners.txt``            the four monitor corners and what the layout holds in them
 ``scan_chains.txt``                chain definitions: ports, lengths, segments with their
                                    clocks, lockup latches and cell order
-``part/``                          the partition's abstract and timing models, which the
-                                   top's netlist instantiates
+``part/``                          the partition's abstract, timing models and latency
+                                   tables, which the top's netlist instantiates
 ``MANIFEST``                       every file with its SHA-256 sum and the commit it was
                                    built from
 =================================  ==========================================================
@@ -112,16 +115,16 @@ The specification allows 3% static drop per rail at 1.25 times the peak
 load, which is 2.4% at the peak load since drop is linear in current. Of
 that, the engine's budget at the peak load is 2.1% at the top and 0.3% in a
 partition, fed at its own bumps.
-The following table gives sign-off's figures of run r39 at the peak of the
+The following table gives sign-off's figures of run r41 at the peak of the
 workload run at SS.
 
 ==================================  ===========  =================
 Item                                At peak      At 1.25 x peak
 ==================================  ===========  =================
-drop of the top, worst rail         1.603%       2.004%
+drop of the top, worst rail         1.604%       2.005%
 drop of a partition, worst rail     0.171%       0.214%
 engine, top plus partition          1.775%       2.219%
-power at SS, whole engine           332.6 mW     415.8 mW
+power at SS, whole engine           333.1 mW     416.4 mW
 ==================================  ===========  =================
 
 The chip's package and bump drop comes on top of the engine's and must stay
@@ -196,30 +199,52 @@ not in it.
 Clock      Corner  Registers  Earliest  Mean      Latest    Skew
                               (ps)      (ps)      (ps)      (ps)
 =========  ======  =========  ========  ========  ========  ========
-core_clk   SS      14,279     416.3     427.8     469.7     53.4
-core_clk   TT      14,279     307.8     330.4     360.1     52.3
-core_clk   FF      14,279     245.9     274.9     297.9     52.0
-fab_clk    SS      94         162.1     163.0     163.9     1.8
-fab_clk    TT      94         122.7     125.2     126.2     3.5
-fab_clk    FF      94         101.4     104.8     105.9     4.5
-tap_tck    SS      118        130.9     131.7     133.4     2.5
-tap_tck    TT      118        96.9      102.3     103.5     6.6
-tap_tck    FF      118        77.6      86.4      88.2      10.6
+core_clk   SS      14,279     417.7     427.9     472.4     54.7
+core_clk   TT      14,279     309.4     328.5     359.9     50.5
+core_clk   FF      14,279     247.6     271.9     296.2     48.6
+fab_clk    SS      94         161.8     163.0     164.1     2.3
+fab_clk    TT      94         122.4     125.2     126.3     3.9
+fab_clk    FF      94         101.2     104.8     106.0     4.8
+tap_tck    SS      118        130.3     131.2     133.2     2.9
+tap_tck    TT      118        96.5      101.7     103.0     6.5
+tap_tck    FF      118        77.3      85.7      87.6      10.3
 =========  ======  =========  ========  ========  ========  ========
 
 These arrivals start from an ideal edge at the clock pin, as the Liberty
 models were written. With the assumed driver of section 8 on the clock pin,
-as the engine's own timing has it, ``core_clk`` arrives 80 ps later at SS
-(mean 507.7 ps). The arrivals are the same in all four modes. The header of
+as the engine's own timing has it, ``core_clk`` arrives 79 ps later at SS
+(mean 507.2 ps). The arrivals are the same in all four modes. The header of
 each hand-off SDC file gives both sets.
 
-The partitions' registers see ``core_clk`` through the top's tree and their
-own. In flat timing at SS, with the assumed driver, the mean arrival at the
-west partitions' registers lies 22 to 23 ps after that at the top's own
-registers, and at the east partitions' 4 to 5 ps before it, so the mean over
-every register of the engine lies 6.4 ps after the top's (Runs e5 to e7:
-partition clock pins after the tree, section 1). Flat timing over all registers misses setup by 3.2 ps at SS
-for this reason (section 12).
+Each ``sce_top_CORNER.latency`` file of the hand-off gives the mean of
+each clock at the top's own registers for edges of 0 to 80 ps on its pin,
+and ``part/sce_part_CORNER.latency`` the same for a partition from its own
+pin. The models' ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
+are the earliest and the latest register without derates, which bound the
+registers but are not their mean.
+
+The partitions' registers see ``core_clk`` through branches of the top's
+tree of their own and then their own trees. The branches are aimed so that
+each partition's registers come at the mean of the top's own. The following
+table gives the mean arrival at each group of registers in flat timing of
+the engine, with the assumed driver on the clock pin, midway between early
+and late (run r41, make flat-timing).
+
+=================  =========  ===========  ============  ===========  ============
+Registers          Count      SS (ps)      SS offset     FF (ps)      FF offset
+=================  =========  ===========  ============  ===========  ============
+top's own          14,279     515.5        0.0           307.8        0.0
+``u_part0``        8,686      511.9        -3.6          298.9        -8.9
+``u_part1``        8,686      512.9        -2.6          298.4        -9.4
+``u_part2``        8,686      514.7        -0.8          301.7        -6.1
+``u_part3``        8,686      513.4        -2.0          300.3        -7.5
+all                49,023     513.9        -1.6          302.2        -5.7
+=================  =========  ===========  ============  ===========  ============
+
+The hand-off SDC counts the port budgets from the top's own registers, as
+the engine's sign-off does. Flat timing over all registers, whose mean lies
+1.6 ps earlier at SS and 5.7 ps earlier at FF, meets setup by 11.0 ps and
+hold by 4.6 ps in all four modes (section 12).
 
 7 Resets
 ========
@@ -347,7 +372,7 @@ A run goes as follows, with ``scan_mode`` low and both clocks running:
 
 March C- takes about 20,500 ``core_clk`` cycles, bound by the top's 2048-word
 macros. Started and read through the TAP, the routed netlists passed on all
-28 macros in 21,985 ``core_clk`` cycles (``make netlist-bist``, run r39).
+28 macros in 21,985 ``core_clk`` cycles (``make netlist-bist``, run r41).
 A run flushes the datapath as a core reset does and leaves the tables and
 kernels at zero, so they must be loaded again before the next view.
 
@@ -360,7 +385,8 @@ side on one outline, checks their pins against the chip's tracks and their
 bumps against one grid, gives each its own ports (resets and test mode pins
 shared), and times the pair in every mode at SS and FF with the hand-off
 Liberty models and SDC. The run record (Run r39: integration trial of the
-hand-off) gives its faults, fixes and checks.
+hand-off) gives its faults, fixes and checks, and the figures below come
+from run r41.
 
 The following table gives the worst slack of the pair in each mode and
 corner. Only the ports' paths are timed here, since the models hold the
@@ -369,14 +395,14 @@ engine's internal paths.
 =========  ======  ==============  =============
 Mode       Corner  Setup (ps)      Hold (ps)
 =========  ======  ==============  =============
-func       SS      +8.2            +5.3
-func       FF      +127.8          +3.0
-shift      SS      +1,788.6        +5.3
-shift      FF      +1,897.7        +3.0
-capture    SS      +8.2            +5.3
-capture    FF      +127.8          +3.0
-bist       SS      +8.2            +5.3
-bist       FF      +127.8          +3.0
+func       SS      +17.9           +18.0
+func       FF      +128.1          +10.4
+shift      SS      +1,787.6        +18.0
+shift      FF      +1,897.0        +10.4
+capture    SS      +17.9           +18.0
+capture    FF      +128.1          +10.4
+bist       SS      +17.9           +18.0
+bist       FF      +128.1          +10.4
 =========  ======  ==============  =============
 
 Every pin of both copies lies on the chip's tracks, and every bump of both
@@ -388,17 +414,33 @@ and cells (17 in func, capture and bist, 5 in shift) were left out, and the
 12 Not analysed and estimates
 =============================
 
-* Crosstalk is not analysed. The router's crosstalk buffering was turned off
-  and sign-off computes no coupling delay or noise, so crosstalk margins are
-  unknown.
+* Crosstalk is bounded, not analysed. The router's crosstalk buffering was
+  turned off and sign-off computes no coupling delay or noise. The bound
+  (``make crosstalk``, run r41) times each level and the flat engine in
+  every mode with each coupling capacitance taken twice to ground at SS for
+  setup and as zero at FF for hold, without timing windows. The following
+  table gives the worst slack of the bound over the four modes against the
+  nominal figure.
+
+  ==========  ===================  ===================  ==================  ==================
+  Level       Setup at SS, x2      Setup at SS,         Hold at FF, x0      Hold at FF,
+              (ps)                 nominal (ps)         (ps)                nominal (ps)
+  ==========  ===================  ===================  ==================  ==================
+  sce_part    -26.0                +24.2                -1.4                +12.3
+  sce_top     -122.4               +7.5                 -15.1               +8.0
+  flat        -122.4               +11.0                -22.6               +4.6
+  ==========  ===================  ===================  ==================  ==================
+
+  No net on the worst paths has one neighbour holding half of its coupling,
+  so the bound's misses come from many neighbours together and are not
+  cured by spacing one net. Noise is not analysed.
 * The SRAM timing views are typical only. Paths through the SRAMs carry a
   10% derate in their place, and SRAM power comes from the specification's
   estimates, so both are estimates.
-* Flat timing of the engine over all its registers misses setup by 3.2 ps at
-  SS on the ``det_data`` inputs, which the engine's own sign-off meets by
-  3.3 ps (section 6). The SDC's reference lies at the mean of the top's own
-  registers, as sign-off times the engine; the mean over every register of
-  the engine is 6.4 ps later.
+* Flat timing of the engine over all its registers meets setup by 11.0 ps
+  at SS and hold by 4.6 ps at FF in all four modes (run r41). Balanced at
+  SS, the partitions' registers come 6.1 to 9.4 ps before the top's own at
+  FF (section 6).
 * The partition's timing models were written from its functional
   constraints alone, which the top's layout and sign-off were built on. The
   scan inputs of a partition carry functional setup arcs, which the top's

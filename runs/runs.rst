@@ -407,6 +407,67 @@ of the runs that decided something follow the table.
      - 0
      - 9,734.6
 
+   * - x1
+     - sce_top
+     - -
+     - routed, filled
+     - +5.6
+     - 0.00
+     - +8.4
+     - -
+     - -
+     - -
+   * - x2
+     - sce_top
+     - -
+     - routed, filled
+     - +5.3
+     - 0.00
+     - +8.1
+     - -
+     - -
+     - -
+   * - x3
+     - sce_top
+     - -
+     - routed, filled
+     - +5.1
+     - 0.00
+     - +8.0
+     - -
+     - -
+     - -
+   * - x4
+     - sce_top
+     - -
+     - routed, ECO stage, filled
+     - +5.4
+     - 0.00
+     - +8.4
+     - -
+     - 0
+     - -
+   * - x5
+     - sce_top
+     - -
+     - routed, ECO stage, filled
+     - +7.3
+     - 0.00
+     - +8.1
+     - -
+     - 0
+     - -
+   * - r41
+     - both
+     - a6239a3
+     - routed, GDS, whole sign-off, release bars, hand-off
+     - +7.3
+     - 0.00
+     - +8.1
+     - -
+     - 0
+     - 9,917.8
+
 Hold, overflow and DRC count are empty until the clock tree and routing have
 run. From run 16 on, slack and hold are the flow's own figures at its last
 stage over the func and shift modes at SS and FF, the DRC count is the
@@ -414,8 +475,8 @@ router's, and area is the standard-cell area without fillers. Sign-off's own
 figures of the last runs stand in the records. The records are
 ``r02_part_lanes32.rst``, ``r04_top_fences.rst``, ``r09_top_streams.rst``,
 ``r10_top_column.rst``, ``r14_top_reset.rst``, ``r15_route.rst``,
-``r24_top_close.rst``, ``r33_top_setup.rst``, ``r37_partition_clocks.rst``
-and ``r39_integration_trial.rst``. Run r36's area is
+``r24_top_close.rst``, ``r33_top_setup.rst``, ``r37_partition_clocks.rst``,
+``r39_integration_trial.rst`` and ``r41_partition_branches.rst``. Run r36's area is
 sign-off's cell area; the rows of r33 to r35 leave it blank, as their
 records give none. Run r38 is ``make signoff`` from a clean checkout with an
 empty build folder. The final DEFs of both levels are byte for byte those of
@@ -429,3 +490,13 @@ the same ``make signoff`` from a clean checkout of the release tag ``v1.0``
 (4,859 s, every step passed). Its DEFs, sign-off figures, hand-off files and
 trial equal r39's; the GDS files differ only in the date stamps of their
 library and cell records.
+
+Runs x1 to x5 ran the top's stages from the clock tree on, from r40's
+placement and with r40's partition, to try the partition clock branches
+(record ``r41_partition_branches.rst``). Their flow copies were not kept,
+so the commit is left blank, and x1 to x3 ended with the final stage of
+r40's flow, before the ECO stage. Run r41 is the release run of release
+1.1: ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
+a6239a3 with an empty build folder (4,653 s, every step passed), then
+``make release-bars`` on the same build (2,098 s). Its partition's final
+DEF is byte for byte r40's, and its top's is x5's.
