@@ -119,6 +119,8 @@ corner for hold, over the four modes.
 following table gives its steps and their times in the run of `.ci/run` from
 a clean clone of commit `a6239a3`, the code of release 1.1, with an empty
 `HOME` and an empty build folder, which passed in 1,441 s (24 minutes).
+The same run from a clean clone of tag `v1.1` passed all 15 steps again in
+1,567 s.
 
 | Lane | Step | What it runs | Time (s) |
 |---|---|---|---|
