@@ -11,6 +11,9 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 OPENROAD     ?= openroad
 STA          ?= sta
 
+# The windowed crosstalk check runs in the layout tool's timer ($(PNR)).
+include $(dir $(CHECKS_MK))../tools/tools.mk
+
 CHECKS_OUT   := $(BUILD)/checks
 CHECKS_FLOW  := flow
 CHECKS_TOOL   = $(OPENROAD) -exit -no_init -no_splash -threads 1
@@ -196,8 +199,8 @@ check-layout-placed:
 CHECKS_BAD := $(CHECKS_OUT)/bad
 
 checks-test: SHELL := /bin/bash
-# CHECKS_ONLY=crosstalk runs the crosstalk cases alone, on a routed build
-# without the placed views.
+# CHECKS_ONLY=crosstalk runs the crosstalk cases alone (bound and windows),
+# on a routed build without the placed views.
 CHECKS_ONLY ?=
 
 checks-test: $(if $(CHECKS_ONLY),,checks-placed)
@@ -216,7 +219,8 @@ checks-test: $(if $(CHECKS_ONLY),,checks-placed)
 # ---------------------------------------------------------------------------
 # Crosstalk bound
 # ---------------------------------------------------------------------------
-.PHONY: crosstalk crosstalk-sessions crosstalk-flat-sessions crosstalk-report
+.PHONY: crosstalk crosstalk-bound crosstalk-windows crosstalk-sessions crosstalk-flat-sessions crosstalk-report \
+        crosstalk-window-sessions crosstalk-window-flat-sessions crosstalk-window-report
 
 XTALK_LEVELS        ?= sce_part sce_top flat
 XTALK_MODES         ?= func shift capture bist
@@ -299,16 +303,39 @@ crosstalk-sessions: $(foreach run,$(filter-out flat.%,$(XTALK_RUNS)),$(XTALK_OUT
                     $(foreach share,$(XTALK_SHARES),$(XTALK_OUT)/$(share).share.rc)
 crosstalk-flat-sessions: $(foreach run,$(filter flat.%,$(XTALK_RUNS)),$(XTALK_OUT)/$(run).rc)
 
+# make crosstalk runs both analyses and fails if either fails.
 crosstalk:
+	@rc=0; $(MAKE) --no-print-directory -f $(CHECKS_MK) crosstalk-bound || rc=1; \
+	 $(MAKE) --no-print-directory -f $(CHECKS_MK) crosstalk-windows || rc=1; \
+	 exit $$rc
+
+crosstalk-bound:
 	@$(MAKE) --no-print-directory -f $(CHECKS_MK) -j$(XTALK_JOBS) crosstalk-sessions
 	@$(MAKE) --no-print-directory -f $(CHECKS_MK) -j$(XTALK_FLAT_JOBS) crosstalk-flat-sessions
 	@$(MAKE) --no-print-directory -f $(CHECKS_MK) crosstalk-report
+
+crosstalk-windows:
+	@$(MAKE) --no-print-directory -f $(CHECKS_MK) -j$(XTALK_JOBS) crosstalk-window-sessions
+	@$(MAKE) --no-print-directory -f $(CHECKS_MK) -j$(XTALK_FLAT_JOBS) crosstalk-window-flat-sessions
+	@$(MAKE) --no-print-directory -f $(CHECKS_MK) crosstalk-window-report
 
 # A missed bound counts as open, not failed, while a row crosstalk-bound
 # stands in the pending list with the miss and its reason. Errors always
 # fail.
 XTALK_PENDING     ?= signoff/pending
 XTALK_PENDING_ROW ?= crosstalk-bound
+
+# Shell steps shared by both crosstalk reports, inside the loop over the
+# sessions (stem, run, rc, listed, open and failed set): an error line,
+# and the tally of a miss, open while a pending row $(1) names it.
+xtalk_error = reason=$$(grep -h -E '$(1)' $$stem.log 2>/dev/null | head -1); \
+    printf '%-20s ERROR  exit %s: %s\n' $$run "$$rc" "$${reason:-no verdict in $$stem.log}"; \
+    failed=$$((failed + 1)); continue;
+xtalk_tally = [ "$$rc" = 0 ] && continue; \
+    if [ "$${listed:-0}" -gt 0 ]; then \
+        echo "  open: $$(grep -h '^XTALK MISSED:' $$stem.log | head -1 | sed 's/^XTALK MISSED: //'), listed as $(1) in $(XTALK_PENDING)"; \
+        open=$$((open + 1)); \
+    else failed=$$((failed + 1)); fi;
 
 crosstalk-report:
 	@failed=0; open=0; \
@@ -328,18 +355,9 @@ crosstalk-report:
 	        set -- $$dominance; \
 	        printf '%s %6s  %s nets, %s\n' "$$(head -1 $$stem.sum)" "$$(cat $$stem.time)" "$$2" "$$3"; \
 	    else \
-	        reason=$$(grep -h -E '(XTALK|COUPLING) ERROR' $$stem.log 2>/dev/null | head -1); \
-	        printf '%-20s ERROR  exit %s: %s\n' $$run "$$rc" "$${reason:-no verdict in $$stem.log}"; \
-	        failed=$$((failed + 1)); \
-	        continue; \
+	        $(call xtalk_error,(XTALK|COUPLING) ERROR) \
 	    fi; \
-	    [ "$$rc" = 0 ] && continue; \
-	    if [ "$${listed:-0}" -gt 0 ]; then \
-	        echo "  open: $$(grep -h '^XTALK MISSED:' $$stem.log | head -1 | sed 's/^XTALK MISSED: //'), listed as $(XTALK_PENDING_ROW) in $(XTALK_PENDING)"; \
-	        open=$$((open + 1)); \
-	    else \
-	        failed=$$((failed + 1)); \
-	    fi; \
+	    $(call xtalk_tally,$(XTALK_PENDING_ROW)) \
 	 done; \
 	 for level in $(XTALK_LEVELS); do \
 	    worst=$$(for run in $(XTALK_RUNS); do case $$run in $$level.*) head -1 $(XTALK_OUT)/$$run.sum 2>/dev/null;; esac; done | sort -s -g -k6,6 | head -1); \
@@ -349,4 +367,93 @@ crosstalk-report:
 	    grep -h -E '^(path|largest pair):' $(XTALK_OUT)/$$level.$$2.$$3.path.rpt 2>/dev/null | sed 's/^/  /'; \
 	 done; \
 	 echo "crosstalk: $$failed failed among $(words $(XTALK_RUNS)) sessions and $(words $(XTALK_SHARES)) share reports, $$open open on a listed miss, reports in $(XTALK_OUT)"; \
+	 [ $$failed -eq 0 ]
+
+# ---------------------------------------------------------------------------
+# Crosstalk delay with timing windows
+# ---------------------------------------------------------------------------
+# Each session times a level, or the flat engine, in the layout tool's timer
+# (scripts/crosstalk_windows.tcl): nominal, then with each coupling
+# capacitor grounded by XTALK_WINDOW_SETUP where the two nets' timing
+# windows meet (SS) or by XTALK_WINDOW_HOLD (FF), and 1 where they do not.
+# The top's wires over a partition add XTALK_COVER_FF fF a um of their
+# length there, times the factor, for the partition's wires under them that
+# neither extraction sees (crosstalk_windows.py, cover).
+XTALK_WINDOW_SETUP ?= 2.0
+XTALK_WINDOW_HOLD  ?= 0.0
+XTALK_WINDOW_PATHS ?= 50
+XTALK_PART_DEF     ?= $(PART_SIGNOFF_RUN)/layout/final.def
+XTALK_TOP_DEF      ?= $(TOP_SIGNOFF_RUN)/layout/final.def
+XTALK_WINDOW_TIMER ?= $(PNR) -exit -no_init -no_splash -threads 1
+# The largest capacitance a um of an M7 wire over an M6 plane in the
+# extraction rules (Metal 7 OVER 6, widest spacing: 6.39e-5 pF a um), taken
+# whole as coupling to the partition's wires under it.
+XTALK_COVER_FF     ?= 0.064
+
+xtalk_def_args = $(if $(filter sce_part,$(1)),--def $(XTALK_PART_DEF),--def $(XTALK_TOP_DEF) \
+    $(if $(filter flat,$(1)),$(foreach name,$(XTALK_PARTITIONS),--def $(name)=$(XTALK_PART_DEF))))
+
+# $(1) level, $(2) mode, $(3) corner
+define xtalk_window_session
+$(XTALK_OUT)/windows.$(1).$(2).$(3).rc: FORCE_CHECKS
+	@mkdir -p $$(@D)
+	@rm -rf $(XTALK_OUT)/windows.$(1).$(2).$(3).sum $(XTALK_OUT)/windows.$(1).$(2).$(3).victims \
+	   $(XTALK_OUT)/windows.$(1).$(2).$(3).victims.rpt $(XTALK_OUT)/windows.$(1).$(2).$(3).work
+	@start=$$$$(date +%s); \
+	 PLATFORM_DIR=$(PLATFORM_DIR) XTALK_LEVEL=$(1) XTALK_MODE=$(2) XTALK_CORNER=$(3) XTALK_OUT=$(XTALK_OUT) \
+	  XTALK_PYTHON=$(PYTHON) XTALK_PARTITIONS="$(XTALK_PARTITIONS)" XTALK_VICTIM_PATHS=$(XTALK_WINDOW_PATHS) \
+	  XTALK_SETUP_FACTOR=$(XTALK_WINDOW_SETUP) XTALK_HOLD_FACTOR=$(XTALK_WINDOW_HOLD) \
+	  XTALK_PART_NETLIST=$(XTALK_PART_NETLIST) XTALK_TOP_NETLIST=$(XTALK_TOP_NETLIST) \
+	  XTALK_PART_SPEF=$(XTALK_PART_SPEF_DIR)/$(3).spef XTALK_TOP_SPEF=$(XTALK_TOP_SPEF_DIR)/$(3).spef \
+	  XTALK_PART_VIEW=$(XTALK_PART_VIEWS)/sce_part_$(3).lib \
+	  XTALK_TOP_DEF=$(XTALK_TOP_DEF) XTALK_PART_LEF=$(XTALK_PART_VIEWS)/sce_part.lef XTALK_COVER_FF=$(XTALK_COVER_FF) \
+	  XTALK_SDC="$(call xtalk_sdc,$(call xtalk_config,$(1)),$(2))" \
+	  $(XTALK_WINDOW_TIMER) scripts/crosstalk_windows.tcl > $(XTALK_OUT)/windows.$(1).$(2).$(3).log 2>&1; \
+	 rc=$$$$?; \
+	 echo $$$$(( $$$$(date +%s) - start )) > $(XTALK_OUT)/windows.$(1).$(2).$(3).time; \
+	 if [ $$$$rc -le 1 ] && [ -s $(XTALK_OUT)/windows.$(1).$(2).$(3).victims ]; then \
+	    $(PYTHON) scripts/crosstalk_windows.py victims $(XTALK_OUT)/windows.$(1).$(2).$(3).victims \
+	      $(call xtalk_def_args,$(1)) --pairs-dir $(XTALK_OUT)/windows.$(1).$(2).$(3).work \
+	      --label "$(1) $(2) $(3)" --report $(XTALK_OUT)/windows.$(1).$(2).$(3).victims.rpt \
+	      >> $(XTALK_OUT)/windows.$(1).$(2).$(3).log 2>&1 || rc=2; \
+	 fi; \
+	 echo $$$$rc > $$@
+endef
+
+$(foreach run,$(XTALK_RUNS),$(eval $(call xtalk_window_session,$(word 1,$(subst ., ,$(run))),$(word 2,$(subst ., ,$(run))),$(word 3,$(subst ., ,$(run))))))
+
+crosstalk-window-sessions: $(foreach run,$(filter-out flat.%,$(XTALK_RUNS)),$(XTALK_OUT)/windows.$(run).rc)
+crosstalk-window-flat-sessions: $(foreach run,$(filter flat.%,$(XTALK_RUNS)),$(XTALK_OUT)/windows.$(run).rc)
+
+# A windowed miss counts as open, not failed, while a row crosstalk-windows
+# stands in the pending list. Errors always fail. Each line gives the
+# nominal slack, the windowed one and the window-free bound of the same
+# level, mode and corner.
+XTALK_WINDOW_ROW ?= crosstalk-windows
+
+crosstalk-window-report:
+	@failed=0; open=0; \
+	 listed=$$(grep -c '^$(XTALK_WINDOW_ROW)' $(XTALK_PENDING) 2>/dev/null); \
+	 printf '%-8s %-8s %-3s %-5s %4s %9s %9s %10s  %-7s %9s %6s\n' level mode cor check x nominal windowed "win TNS" verdict "bound WNS" "time s"; \
+	 for run in $(XTALK_RUNS); do \
+	    stem=$(XTALK_OUT)/windows.$$run; \
+	    rc=$$(cat $$stem.rc 2>/dev/null || echo missing); \
+	    if [ -s $$stem.sum ] && [ -s $$stem.victims.rpt ] && { [ "$$rc" = 0 ] || { [ "$$rc" = 1 ] && grep -q '^XTALK MISSED:' $$stem.log; }; }; then \
+	        bound=$$(head -1 $(XTALK_OUT)/$$run.sum 2>/dev/null | awk '{print $$6}'); \
+	        printf '%s %9s %6s\n' "$$(head -1 $$stem.sum)" "$${bound:--}" "$$(cat $$stem.time)"; \
+	    else \
+	        $(call xtalk_error,XTALK ERROR) \
+	    fi; \
+	    $(call xtalk_tally,$(XTALK_WINDOW_ROW)) \
+	 done; \
+	 for level in $(XTALK_LEVELS); do \
+	    for corner in $(XTALK_CORNERS); do \
+	       worst=$$(for run in $(XTALK_RUNS); do case $$run in $$level.*.$$corner) head -1 $(XTALK_OUT)/windows.$$run.sum 2>/dev/null;; esac; done | sort -s -g -k7,7 | head -1); \
+	       [ -n "$$worst" ] || continue; \
+	       set -- $$worst; \
+	       echo "$$level $$corner: worst windowed $$4 $$7 ps in $$2; victims:"; \
+	       sed -n '4,8p' $(XTALK_OUT)/windows.$$level.$$2.$$corner.victims.rpt | cut -c1-150 | sed 's/^/  /'; \
+	    done; \
+	 done; \
+	 echo "crosstalk windows: $$failed failed among $(words $(XTALK_RUNS)) sessions, $$open open on a listed miss, reports in $(XTALK_OUT)"; \
 	 [ $$failed -eq 0 ]

@@ -2,42 +2,13 @@
 # crosstalk.tcl : crosstalk bound with coupling grounded by a factor
 # ===========================================================================
 
-proc fail_run {message} {
-  puts "XTALK ERROR: $message"
-  exit 2
-}
+set error_tag XTALK
+source [file join [file dirname [info script]] timing_common.tcl]
 
-proc setting {name {default ""}} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
-  if {$default ne ""} { return $default }
-  fail_run "$name is not set"
-}
+run_guarded [info script]
 
-proc require_file {path what} {
-  if {![file isfile $path]} { fail_run "no $what at $path" }
-  if {[file size $path] == 0} { fail_run "$what at $path is empty" }
-}
-
-# The timer ends with 1 on a Tcl error, the code of a missed bound, so the
-# script runs itself once more under a catch and any error exits with 2.
-if {![info exists ::guarded]} {
-  set ::guarded 1
-  if {[catch {source [info script]} message]} {
-    set line ?
-    regexp {\(file "[^"]*" line (\d+)\)} $::errorInfo -> line
-    fail_run "line $line: [lindex [split $message \n] 0]"
-  }
-  fail_run "the session ended without a verdict"
-}
-
-set platform_dir [setting PLATFORM_DIR]
-set level        [setting XTALK_LEVEL]
-set mode         [setting XTALK_MODE]
-set corner       [setting XTALK_CORNER]
-set out_dir      [setting XTALK_OUT]
-set python       [setting XTALK_PYTHON python3]
+xtalk_settings
 set nominal      [setting XTALK_NOMINAL yes]
-set partitions   [setting XTALK_PARTITIONS {u_part0 u_part1 u_part2 u_part3}]
 set path_count   [setting XTALK_PATHS 5]
 set share_script [file join [file dirname [info script]] coupling_share.py]
 
@@ -53,38 +24,7 @@ require_file $share_script "coupling share script"
 # ---------------------------------------------------------------------------
 # Inputs
 # ---------------------------------------------------------------------------
-set design [expr {$level eq "sce_part" ? "sce_part" : "sce_top"}]
-
-if {$level eq "sce_part"} {
-  set netlists [list [setting XTALK_PART_NETLIST]]
-  set spefs    [list [setting XTALK_PART_SPEF] sce_part {}]
-} elseif {$level eq "sce_top"} {
-  set netlists [list [setting XTALK_TOP_NETLIST]]
-  set spefs    [list [setting XTALK_TOP_SPEF] sce_top {}]
-} else {
-  set netlists [list [setting XTALK_PART_NETLIST] [setting XTALK_TOP_NETLIST]]
-  set spefs    [list [setting XTALK_TOP_SPEF] sce_top {}]
-  foreach name $partitions { lappend spefs [setting XTALK_PART_SPEF] sce_part $name }
-}
-foreach netlist $netlists { require_file $netlist "netlist" }
-foreach {spef owner instance} $spefs { require_file $spef "parasitics of $owner" }
-
-set sdc_files [setting XTALK_SDC]
-foreach sdc $sdc_files { require_file $sdc "constraints file" }
-
-set libs {}
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz OA_%_nldm_211120.lib.gz
-                 SEQ_%_nldm_220123.lib SIMPLE_%_nldm_211120.lib.gz} {
-    lappend libs $platform_dir/lib/NLDM/asap7sc7p5t_[string map [list % ${vt}_$corner] $group]
-  }
-}
-# The memories have a typical view only, which serves every corner.
-foreach macro {fakeram7_2048x39 fakeram7_256x32 fakeram_256x64 fakeram_256x128} {
-  lappend libs $platform_dir/lib/NLDM/$macro.lib
-}
-if {$level eq "sce_top"} { lappend libs [setting XTALK_PART_VIEW] }
-foreach lib $libs { require_file $lib "Liberty file" }
+xtalk_inputs $level $partitions $platform_dir $corner
 
 # ---------------------------------------------------------------------------
 # Coupling in each SPEF
@@ -115,27 +55,8 @@ foreach spef [lsort -unique [lmap {spef owner instance} $spefs { set spef }]] {
 # ---------------------------------------------------------------------------
 suppress_msg 1212
 
-if {[catch {
-  foreach lib $libs { read_liberty $lib }
-  foreach netlist $netlists { read_verilog $netlist }
-  link_design $design
-} message]} {
-  fail_run $message
-}
 # The probes below read loads in fF, and the SDCs are written in ps.
-with_output_to_variable units { report_units }
-if {![regexp {time 1ps} $units] || ![regexp {capacitance 1fF} $units]} { fail_run "the libraries' units are not ps and fF" }
-
-set linked [get_cells -quiet -filter "ref_name == sce_part" *]
-if {$level ne "sce_part"} {
-  set found [lsort [lmap cell $linked {get_full_name $cell}]]
-  if {$found ne [lsort $partitions]} { fail_run "partitions found: $found, wanted: $partitions" }
-}
-foreach name $partitions {
-  set inside [llength [get_cells -quiet $name/*]]
-  if {$level eq "flat" && $inside == 0} { fail_run "$name is linked as an empty box" }
-  if {$level eq "sce_top" && $inside > 0} { fail_run "$name is linked as a netlist, not as its timing view" }
-}
+xtalk_link $level $partitions
 
 # ---------------------------------------------------------------------------
 # Parasitics
@@ -144,15 +65,7 @@ foreach name $partitions {
 # capacitance once for any factor above zero (0.5, 2 and 4 give the load of
 # 1), so the capacitors are kept and the factor scales them.
 proc read_parasitics {file design instance factor} {
-  set channel [open $file]
-  set divider /
-  set found ""
-  for {set line 0} {$line < 40 && [gets $channel text] >= 0} {incr line} {
-    regexp {^\*DIVIDER\s+(\S)} $text -> divider
-    regexp {^\*DESIGN\s+"?([^"\s]+)"?} $text -> found
-  }
-  close $channel
-  if {$found ne $design} { fail_run "$file holds parasitics of '$found', not $design" }
+  set divider [spef_header $file $design]
 
   set options [list -keep_capacitive_coupling -coupling_reduction_factor $factor]
   if {$instance ne ""} { lappend options -path $instance }
@@ -189,12 +102,7 @@ proc probe {spef instance} {
 proc load_parasitics {factor} {
   foreach {spef owner instance} $::spefs { read_parasitics $spef $owner $instance $factor }
 
-  # A net that no file names is left bare without an error, so the share of
-  # bare drivers is bounded.
-  with_output_to_variable annotation { report_parasitic_annotation }
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare]} { fail_run "no annotation report" }
-  set drivers [llength [get_nets -hierarchical *]]
-  if {$bare > 0.01 * $drivers} { fail_run "$bare of $drivers nets have no parasitics" }
+  lassign [bare_drivers] bare drivers
 
   foreach {spef owner instance} $::spefs {
     lassign [probe $spef $instance] name ground coupling
@@ -222,41 +130,10 @@ set bare [load_parasitics [expr {$level eq "flat" ? $factor : 1.0}]]
 # ---------------------------------------------------------------------------
 # Constraints
 # ---------------------------------------------------------------------------
-# The port budgets of the SDC count from the mean clock arrival after the
-# tree, as in sign-off.
-set ::clock_tree_built 1
-
-# The sign-off SDC helper leaves the macros out of the mean clock arrival
-# only where it finds the layout database, which this timer has not. Each
-# time an SDC sources the helper, its list of macros is given back, so that
-# a level's port budgets count from the registers that sign-off counts. The
-# flat engine keeps the helper's own list, as in flat timing.
-proc give_macros {args} {
-  if {[namespace which ::clock_arrival::macros] ne ""} {
-    proc ::clock_arrival::macros {} { return {fakeram7_2048x39 fakeram7_256x32 fakeram_256x64 fakeram_256x128 sce_part} }
-  }
-}
-if {$level ne "flat"} { trace add execution source leave give_macros }
-
-if {[catch {
-  foreach sdc $sdc_files { read_sdc $sdc }
-
-  if {$level eq "flat"} {
-    # As in flat timing: the top's cut of shift paths at the partitions'
-    # chain inputs ends on hierarchical pins once the partitions are
-    # netlists, so it is made through them. Shift mode has no such cut.
-    if {[llength [get_pins -quiet u_part*/scan_in*]] && ![string match *shift* [join $sdc_files]]} {
-      set_false_path -through [get_pins u_part*/scan_in*]
-    }
-    set_propagated_clock [all_clocks]
-  } else {
-    foreach clock [all_clocks] { if {![$clock is_virtual]} { set_propagated_clock $clock } }
-    sta::set_analysis_type_cmd on_chip_variation
-    sta::set_recovery_removal_checks_enabled 1
-    sta::set_gated_clk_checks_enabled 1
-  }
-} message]} {
-  fail_run $message
+xtalk_constraints $level $sdc_files {
+  sta::set_analysis_type_cmd on_chip_variation
+  sta::set_recovery_removal_checks_enabled 1
+  sta::set_gated_clk_checks_enabled 1
 }
 
 # ---------------------------------------------------------------------------

@@ -6,21 +6,8 @@
 # scripts/checks.mk sets. Exits 1 on a missed limit, and 2 if the timing
 # could not run.
 
-proc fail_run {message} {
-  puts "FLAT ERROR: $message"
-  exit 2
-}
-
-proc setting {name {default ""}} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
-  if {$default ne ""} { return $default }
-  fail_run "$name is not set"
-}
-
-proc require_file {path what} {
-  if {![file isfile $path]} { fail_run "no $what at $path" }
-  if {[file size $path] == 0} { fail_run "$what at $path is empty" }
-}
+set error_tag FLAT
+source [file join [file dirname [info script]] timing_common.tcl]
 
 set platform_dir [setting PLATFORM_DIR]
 set mode         [setting FLAT_MODE]
@@ -56,17 +43,7 @@ if {$parasitics eq "spef"} {
 set sdc_files [setting FLAT_SDC]
 foreach sdc $sdc_files { require_file $sdc "constraints file" }
 
-set libs {}
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz OA_%_nldm_211120.lib.gz
-                 SEQ_%_nldm_220123.lib SIMPLE_%_nldm_211120.lib.gz} {
-    lappend libs $platform_dir/lib/NLDM/asap7sc7p5t_[string map [list % ${vt}_$corner] $group]
-  }
-}
-# The memories have a typical view only, which serves every corner.
-foreach macro {fakeram7_2048x39 fakeram7_256x32 fakeram_256x64 fakeram_256x128} {
-  lappend libs $platform_dir/lib/NLDM/$macro.lib
-}
+set libs [corner_libs $platform_dir $corner]
 foreach lib $libs { require_file $lib "Liberty file" }
 
 # ---------------------------------------------------------------------------
@@ -96,15 +73,7 @@ foreach name $partitions {
 # A partition's SPEF names its nets below the instance. Each file must be of
 # its own level, and its path divider is taken from its header.
 proc read_parasitics {file design args} {
-  set channel [open $file]
-  set divider /
-  set found ""
-  for {set line 0} {$line < 40 && [gets $channel text] >= 0} {incr line} {
-    regexp {^\*DIVIDER\s+(\S)} $text -> divider
-    regexp {^\*DESIGN\s+"?([^"\s]+)"?} $text -> found
-  }
-  close $channel
-  if {$found ne $design} { fail_run "$file holds parasitics of '$found', not $design" }
+  set divider [spef_header $file $design]
 
   sta::set_path_divider $divider
   set failed [catch {read_spef {*}$args $file} message]
@@ -116,15 +85,7 @@ if {$parasitics eq "spef"} {
   read_parasitics $top_spef sce_top
   foreach name $partitions { read_parasitics $part_spef sce_part -path $name }
 
-  # Nets that a file does not name stay bare without an error, so the share
-  # of bare drivers is bounded. Tie cells and unused ports make up the few
-  # that a good pair of files leaves.
-  with_output_to_variable annotation { report_parasitic_annotation }
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare]} {
-    fail_run "no annotation report"
-  }
-  set drivers [llength [get_nets -hierarchical *]]
-  if {$bare > 0.01 * $drivers} { fail_run "$bare of $drivers nets have no parasitics" }
+  lassign [bare_drivers] bare drivers
 }
 
 # ---------------------------------------------------------------------------

@@ -181,7 +181,7 @@ def main():
     # Each case runs one make target and must end as expected, with the
     # pattern in its output. The layout checks read the placed levels.
     targets = {"part": "check-layout", "top": "check-layout", "ir": "ir-sum", "flat": "flat-timing",
-               "xtalk": "crosstalk"}
+               "xtalk": "crosstalk-bound", "xwin": "crosstalk-windows"}
     placed_layout = dict(CHECK_PART_DEF=part_def, CHECK_TOP_DEF=top_def)
 
     def case(name, pattern, expect="fail", **variables):
@@ -190,11 +190,12 @@ def main():
             variables = {**placed_layout, **variables}
         if target == "flat-timing":
             variables = {**variables, "FLAT_OUT": out / name}
-        if target == "crosstalk":
+        if target.startswith("crosstalk"):
             variables = {**variables, "XTALK_OUT": out / name}
         cases.append((name, target, expect, pattern, " ".join(f"{key}={value}" for key, value in variables.items())))
 
     crosstalk_cases(case, out, routed_spef)
+    window_cases(case, out, routed_spef)
     if args.only:
         write_cases(cases, out)
         return
@@ -414,6 +415,41 @@ def crosstalk_cases(case, out, routed_spef):
     case("xtalk_no_verdict", r"^sce_part\.func\.SS +ERROR +exit 1: no verdict", STA="false",
          **{**xtalk, "XTALK_PENDING": out / "pending_listed"})
     case("xtalk_good", r"^crosstalk: 0 failed", expect="pass", **{**xtalk, "XTALK_CORNERS": "FF", "XTALK_HOLD_FACTOR": "1.0"})
+
+
+# Windowed crosstalk: the routed partition in func, its SPEF without
+# coupling, with every coupling capacitance at zero, at 1e-9 of its value
+# (the factor then moves no endpoint), 20 times over, with a broken line,
+# missing, with its DEF missing, a factor of 1, and a timer that ends with 1
+# and no verdict. A miss fails unless a pending row names it. Shift at SS,
+# which meets by far, must pass.
+def window_cases(case, out, routed_spef):
+    (out / "pending_windows").write_text("crosstalk-windows    case row: the windowed slack is missed on purpose\n")
+    xwin = dict(XTALK_LEVELS="sce_part", XTALK_MODES="func", XTALK_CORNERS="SS",
+                XTALK_PENDING=out / "pending_none")
+
+    def spef_copy(name, edit):
+        (out / name).mkdir()
+        edit_coupling(routed_spef, out / name / "SS.spef", edit)
+        return {**xwin, "XTALK_PART_SPEF_DIR": out / name}
+
+    case("xwin_no_coupling", r"XTALK ERROR: .*holds no coupling capacitance", **spef_copy("w_uncoupled", lambda value: None))
+    case("xwin_zero_coupling", r"XTALK ERROR: the parasitics hold no coupling capacitance",
+         **spef_copy("w_zero", lambda value: 0.0))
+    case("xwin_no_effect", r"XTALK ERROR: the window factor 2(\.0)? moved none of the",
+         **spef_copy("w_tiny", lambda value: 1e-9 * value))
+    scaled = spef_copy("w_scaled", lambda value: 20 * value)
+    case("xwin_scaled", r"^sce_part +func +SS +setup +2\.0 .* FAIL", **scaled)
+    case("xwin_scaled_open", r"^  open: sce_part func SS: windowed setup WNS", expect="pass",
+         **{**scaled, "XTALK_PENDING": out / "pending_windows"})
+    case("xwin_no_spef", r"XTALK ERROR: no parasitics of sce_part", **{**xwin, "XTALK_PART_SPEF_DIR": out / "none"})
+    case("xwin_garbled", r"XTALK ERROR: \S*garbled/SS\.spef: ", **{**xwin, "XTALK_PART_SPEF_DIR": out / "garbled"})
+    case("xwin_no_def", r"XTALK ERROR: .*No such file", **{**xwin, "XTALK_PART_DEF": out / "none/final.def"})
+    case("xwin_unit_factor", r"XTALK ERROR: XTALK_SETUP_FACTOR is 1, a factor other than 1 wanted",
+         **{**xwin, "XTALK_WINDOW_SETUP": "1"})
+    case("xwin_no_verdict", r"^sce_part\.func\.SS +ERROR +exit 1: no verdict", XTALK_WINDOW_TIMER="false",
+         **{**xwin, "XTALK_PENDING": out / "pending_windows"})
+    case("xwin_good", r"^crosstalk windows: 0 failed", expect="pass", **{**xwin, "XTALK_MODES": "shift"})
 
 
 if __name__ == "__main__":
