@@ -88,7 +88,8 @@ endef
 # The ECO of the last stage reads the extraction rules, the options of its
 # repairs kept with the tools, and a level's own edits if it has them.
 ECO_SETTINGS := $(FLOW_DIR)/../tools/eco_settings.tcl
-ECO_INPUTS   := $(PLATFORM_DIR)/rcx_patterns.rules $(ECO_SETTINGS)
+ECO_INPUTS   := $(PLATFORM_DIR)/rcx_patterns.rules $(ECO_SETTINGS) \
+                $(addprefix $(FLOW_DIR)/../scripts/,timing_windows.tcl crosstalk_windows.py coupling_share.py)
 
 define layout_level
 $(eval $(call layout_stage,$(1),1,$(1)/floorplan,$($(1)_NETLIST)))
@@ -101,7 +102,7 @@ $(eval $(call layout_stage,$(1),7,common/cts,$(call stage_file,$(1),6_detail_pla
 $(eval $(call layout_stage,$(1),8,common/global_route,$(call stage_file,$(1),7_cts) $($(1)_SCAN) $($(1)_SHIFT) $($(1)_CAPTURE)))
 $(eval $(call layout_stage,$(1),9,common/detail_route,$(call stage_file,$(1),8_global_route) $($(1)_SCAN) $($(1)_SHIFT) $($(1)_CAPTURE)))
 $(eval $(call layout_stage,$(1),10,common/finish,$(call stage_file,$(1),9_detail_route) $($(1)_SCAN) $($(1)_SHIFT) $($(1)_CAPTURE) \
-    $(ECO_INPUTS) $(wildcard $(FLOW_DIR)/$(1)/eco.tcl)))
+    $(ECO_INPUTS) $(wildcard $(FLOW_DIR)/$(1)/eco.tcl $(FLOW_DIR)/$(1)/eco_settings.tcl)))
 endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
@@ -125,13 +126,28 @@ VIEW_CORNERS := SS TT FF
 sce_part_MODEL_EXTRA :=
 sce_top_MODEL_EXTRA  := $(sce_top_SCAN)
 
+# The top's views, the engine's hand-off, are timed with sign-off's
+# extraction (scripts/extract_signoff.tcl, in OpenROAD), one file for all
+# corners as the rules hold one model; the partition's with the flow's own,
+# as the top's layout was built on them.
+sce_top_VIEW_SPEF := $(BUILD)/sce_top/views/sce_top.signoff.spef
+SIGNOFF_EXTRACT_LEFS = $($(1)_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SRAM_1x_220121a.lef
+
+$(sce_top_VIEW_SPEF): $(BUILD)/sce_top/final/sce_top.def scripts/extract_signoff.tcl $(BUILD)/sce_part/views/sce_part.lef
+	@mkdir -p $(@D) $(BUILD)/sce_top/logs
+	@echo "layout: sce_top sign-off extraction for the views"
+	@EXTRACT_LEFS="$(call SIGNOFF_EXTRACT_LEFS,sce_top)" EXTRACT_DEF=$< EXTRACT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  EXTRACT_SPEF=$@.part $(OPENROAD) -exit -no_init -no_splash -threads $(PNR_THREADS) scripts/extract_signoff.tcl \
+	  > $(BUILD)/sce_top/logs/views_extract.log 2>&1 || { tail -20 $(BUILD)/sce_top/logs/views_extract.log; exit 1; }
+	@mv $@.part $@
+
 # $(1) level, $(2) corner
 define level_view
 $(BUILD)/$(1)/views/$(1)_$(2).lib: $(call sums,$(FLOW_DIR)/common/views.tcl $(FLOW_DIR)/$(1)/settings.tcl \
-    $(COMMON_SCRIPTS) $($(1)_SDC) $($(1)_VIEWS) $($(1)_MODEL_EXTRA)) $(call stage_file,$(1),10_finish)
+    $(COMMON_SCRIPTS) $($(1)_SDC) $($(1)_VIEWS) $($(1)_MODEL_EXTRA)) $(call stage_file,$(1),10_finish) $($(1)_VIEW_SPEF)
 	@mkdir -p $$(@D) $(BUILD)/$(1)/logs
 	@echo "layout: $(1) view $(2)"
-	@VIEW_CORNER=$(2) MODEL_EXTRA_SDC="$($(1)_MODEL_EXTRA)" $(call level_env,$(1)) $$(call pnr_run,$(BUILD)/$(1)/logs/views_$(2).log,$(FLOW_DIR)/common/views.tcl) \
+	@VIEW_CORNER=$(2) VIEW_SPEF="$($(1)_VIEW_SPEF)" MODEL_EXTRA_SDC="$($(1)_MODEL_EXTRA)" $(call level_env,$(1)) $$(call pnr_run,$(BUILD)/$(1)/logs/views_$(2).log,$(FLOW_DIR)/common/views.tcl) \
 	   || { tail -20 $(BUILD)/$(1)/logs/views_$(2).log; exit 1; }
 $(BUILD)/$(1)/views/$(1)_$(2).spef $(BUILD)/$(1)/views/$(1)_$(2).latency: $(BUILD)/$(1)/views/$(1)_$(2).lib ;
 endef

@@ -4,6 +4,11 @@
 
 source $::env(FLOW_DIR)/common/platform.tcl
 source $::env(FLOW_DIR)/$::env(LEVEL)/settings.tcl
+# A level's settings of this stage alone (windowed repairs, rounds) stand
+# apart, so that a change of them redoes this stage only.
+if {[file exists $::env(FLOW_DIR)/$::env(LEVEL)/eco_settings.tcl]} {
+  source $::env(FLOW_DIR)/$::env(LEVEL)/eco_settings.tcl
+}
 
 set timing_corners {SS FF}
 set clock_tree_built 1
@@ -13,15 +18,20 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # ---------------------------------------------------------------------------
 # Extraction
 # ---------------------------------------------------------------------------
-# Cut resistances of sign-off's extraction, in ohms a cut. The database's
-# own values are put back after each extraction, so that the saved stage and
-# the views made from it keep them.
+# Cut resistances of sign-off's extraction, in ohms a cut, set for the
+# extraction and put back after it, so that the saved stage and the views
+# made from it keep the database's own. The layout tool's extraction does
+# not take them up (its SPEF came out the same without them), which leaves
+# the flow's figures a little off sign-off's (tools/README.rst).
 set rules_file      $platform_dir/rcx_patterns.rules
 set cut_resistances {V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
 define_process_corner -ext_model_index 0 X
 
-# Extracts the routed wires as sign-off does, writes the SPEF and reads it
-# back for every scene
+# Extracts the routed wires, keeping every coupling capacitor as one, writes
+# the SPEF and reads it back for every scene. Without -coupling_threshold 0
+# the extraction grounds the smaller couplings: run r41's partition kept
+# 12.8 pF of coupling against sign-off's 22.5 pF, with the same total, which
+# hid crosstalk from the windowed repairs below.
 proc extract_for_eco {spef} {
   set tech [ord::get_db_tech]
   set kept {}
@@ -31,7 +41,7 @@ proc extract_for_eco {spef} {
     lappend kept $layer [$layer getResistance]
     $layer setResistance $ohms
   }
-  extract_parasitics -ext_model_file $::rules_file
+  extract_parasitics -ext_model_file $::rules_file -coupling_threshold 0
   write_spef $spef
   foreach {layer ohms} $kept { $layer setResistance $ohms }
   foreach scene [sta::scenes] {
@@ -53,9 +63,38 @@ proc report_eco_slack {when} {
         [sta::format_time [sta::worst_slack_cmd min] 1] (ps), slew and load violations [limit_violations]"
 }
 
+# Windowed crosstalk: where a level's settings ask for it, each slow scene
+# reads the extraction with every coupling capacitor grounded twice where the
+# two nets' timing windows meet, and each fast scene with it left out there
+# (scripts/crosstalk_windows.py), so that the repairs below meet setup and
+# hold with the crosstalk that make crosstalk measures. Windows span every
+# scene of the session, which widens them.
+proc windowed_parasitics {spef stem} {
+  if {![info exists ::xtalk_factors]} { return }
+  lassign $::xtalk_factors setup_factor hold_factor
+  set scripts $::env(FLOW_DIR)/../scripts
+  source $scripts/timing_windows.tcl
+  lassign [write_windows $stem.windows.tsv {}] windowed quiet undriven
+  set python [expr {[info exists ::env(PYTHON)] && $::env(PYTHON) ne "" ? $::env(PYTHON) : "python3"}]
+  set text [exec $python $scripts/crosstalk_windows.py rewrite --windows $stem.windows.tsv \
+              --factor $setup_factor --factor $hold_factor --spef =$spef=$stem 2>@1]
+  foreach line [split [string trim $text] \n] { puts "\[10_finish\] $line" }
+  foreach scene [sta::scenes] {
+    set name [$scene name]
+    set factor [expr {[string match *FF $name] ? $hold_factor : $setup_factor}]
+    read_spef -corner $name $stem.x[format %g $factor].spef
+  }
+  puts "\[10_finish\] windowed coupling: $windowed nets with a window, $quiet quiet, $undriven undriven;\
+        slow scenes x $setup_factor, fast scenes x $hold_factor where windows meet"
+}
+
 file mkdir $build_dir/eco
 extract_for_eco $build_dir/eco/before.spef
 report_eco_slack before
+if {[info exists xtalk_factors]} {
+  windowed_parasitics $build_dir/eco/before.spef $build_dir/eco/before
+  report_eco_slack "before, windowed"
+}
 
 # ---------------------------------------------------------------------------
 # Record of the changes
@@ -145,6 +184,29 @@ proc count_changes {kind before} {
   puts "\[10_finish\] eco $kind: $added cells added, $resized resized, $removed removed, $changed nets rewired"
 }
 
+# ---------------------------------------------------------------------------
+# Rounds
+# ---------------------------------------------------------------------------
+# A level's settings may ask for several rounds (eco_rounds). Each round
+# after the first extracts the routed result again and repairs what still
+# misses its margins, under windowed coupling where the level asks for it;
+# the rounds end early once nothing misses. The body of the loop below runs
+# once for each round and ends after the routing of the touched nets.
+if {![info exists eco_rounds]} { set eco_rounds 1 }
+for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
+if {$eco_round > 1} {
+  extract_for_eco $build_dir/eco/round$eco_round.spef
+  windowed_parasitics $build_dir/eco/round$eco_round.spef $build_dir/eco/round$eco_round
+  report_eco_slack "round $eco_round"
+  if {[sta::worst_slack_cmd max] >= [sta::time_ui_sta $eco_setup_margin]
+      && [sta::worst_slack_cmd min] >= [sta::time_ui_sta $eco_hold_margin]} {
+    puts "\[10_finish\] round $eco_round: every margin is met, no further round"
+    break
+  }
+  set touched_cells [dict create]
+  set touched_nets  [dict create]
+}
+
 set start_cells [cell_states]
 global_route -start_incremental
 
@@ -152,7 +214,7 @@ global_route -start_incremental
 # Edits of the level
 # ---------------------------------------------------------------------------
 set level_eco $::env(FLOW_DIR)/$level/eco.tcl
-if {[file exists $level_eco]} {
+if {[file exists $level_eco] && $eco_round == 1} {
   set before [design_state]
   source $level_eco
   count_changes "$level edits" $before
@@ -173,15 +235,24 @@ if {[limit_violations] > 0} {
 }
 count_changes "slew and load" $before
 
+# With windowed crosstalk the repairs keep their own margins, for what the
+# flow's extraction and timer read otherwise than sign-off's.
+if {[info exists xtalk_factors]} {
+  lassign $xtalk_margins eco_setup_margin eco_hold_margin
+} else {
+  set eco_setup_margin $setup_margin
+  set eco_hold_margin  $hold_margin
+}
+
 set before [design_state]
-if {[sta::worst_slack_cmd max] < [sta::time_ui_sta $setup_margin]} {
-  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_gate_cloning {*}$eco_setup_options
+if {[sta::worst_slack_cmd max] < [sta::time_ui_sta $eco_setup_margin]} {
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -skip_gate_cloning {*}$eco_setup_options
 }
 count_changes setup $before
 
 set before [design_state]
-if {[sta::worst_slack_cmd min] < [sta::time_ui_sta $hold_margin]} {
-  repair_timing -hold -hold_margin $hold_margin {*}$eco_hold_options
+if {[sta::worst_slack_cmd min] < [sta::time_ui_sta $eco_hold_margin]} {
+  repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_options
 }
 count_changes hold $before
 
@@ -269,6 +340,7 @@ for {set round 1} {1} {incr round} {
 }
 set rerouted [lsort -unique $rerouted]
 puts "\[10_finish\] eco route: [llength $rerouted] nets rerouted, router violations [router_violations $drc_file]"
+}
 
 # ---------------------------------------------------------------------------
 # Fillers and checks
@@ -292,6 +364,11 @@ write_verilog -remove_cells $physical_cells $final_dir/$design.v
 # ---------------------------------------------------------------------------
 extract_for_eco $build_dir/eco/after.spef
 report_eco_slack after
+if {[info exists xtalk_factors]} {
+  windowed_parasitics $build_dir/eco/after.spef $build_dir/eco/after
+  report_eco_slack "after, windowed"
+  foreach file [glob -nocomplain $build_dir/eco/*.x*.spef $build_dir/eco/round*.spef] { file delete $file }
+}
 report_stage 10_finish
 report_clocks 10_finish
 report_gate 10_finish

@@ -38,10 +38,26 @@ foreach source_sdc $model_sources {
 close $out
 
 open_stage 10_finish $macro_views $model_sdc
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+# A level may give its views sign-off's extraction (VIEW_SPEF, written by
+# scripts/extract_signoff.tcl), which the views' SPEF then copies; the
+# others extract as the flow does. With the flow's extraction, run r41's
+# hand-off put the mean arrival at the top's registers at SS 8 ps before
+# sign-off's (507.2 against 515.5 ps); the same computation read 515.5 ps
+# from sign-off's SPEF. The partition's views feed the top's layout, which
+# a change of them lays out anew.
+set view_spef [expr {[info exists ::env(VIEW_SPEF)] ? $::env(VIEW_SPEF) : ""}]
+if {$view_spef ne ""} {
+  read_spef $view_spef
+} else {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+}
 
 write_timing_model -library_name ${design}_$corner $build_dir/views/${design}_$corner.lib
-write_spef $build_dir/views/${design}_$corner.spef
+if {$view_spef ne ""} {
+  file copy -force $view_spef $build_dir/views/${design}_$corner.spef
+} else {
+  write_spef $build_dir/views/${design}_$corner.spef
+}
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/views/$design.lef
 }
