@@ -8,9 +8,10 @@ Coney-SCE integration notes
 
 The engine ``sce_top`` is one hard macro of 397.794 x 347.760 um on ASAP7,
 with its four ``sce_part`` partitions and all 28 SRAMs inside. The chip
-places two of them, one per detector. Every figure below comes from the
-routed layout of run r41 and from ``make handoff`` on it, unless a section
-names another run.
+places two of them, one per detector. Every figure below comes from run
+r42, the release run of release 1.2, whose routed layouts are run r41's
+byte for byte, and from ``make handoff`` on them, unless a section names
+another run.
 
 1 Deliverables
 ==============
@@ -115,7 +116,7 @@ The specification allows 3% static drop per rail at 1.25 times the peak
 load, which is 2.4% at the peak load since drop is linear in current. Of
 that, the engine's budget at the peak load is 2.1% at the top and 0.3% in a
 partition, fed at its own bumps.
-The following table gives sign-off's figures of run r41 at the peak of the
+The following table gives sign-off's figures of run r42 at the peak of the
 workload run at SS.
 
 ==================================  ===========  =================
@@ -199,22 +200,25 @@ not in it.
 Clock      Corner  Registers  Earliest  Mean      Latest    Skew
                               (ps)      (ps)      (ps)      (ps)
 =========  ======  =========  ========  ========  ========  ========
-core_clk   SS      14,279     417.7     427.9     472.4     54.7
-core_clk   TT      14,279     309.4     328.5     359.9     50.5
-core_clk   FF      14,279     247.6     271.9     296.2     48.6
-fab_clk    SS      94         161.8     163.0     164.1     2.3
-fab_clk    TT      94         122.4     125.2     126.3     3.9
-fab_clk    FF      94         101.2     104.8     106.0     4.8
-tap_tck    SS      118        130.3     131.2     133.2     2.9
-tap_tck    TT      118        96.5      101.7     103.0     6.5
-tap_tck    FF      118        77.3      85.7      87.6      10.3
+core_clk   SS      14,279     424.7     433.7     476.6     51.9
+core_clk   TT      14,279     315.2     334.5     365.3     50.1
+core_clk   FF      14,279     252.7     277.8     301.9     49.2
+fab_clk    SS      94         163.1     164.2     166.6     3.5
+fab_clk    TT      94         125.4     126.2     127.3     1.9
+fab_clk    FF      94         103.6     105.8     107.0     3.4
+tap_tck    SS      118        128.7     129.7     131.6     2.9
+tap_tck    TT      118        95.7      100.8     102.1     6.4
+tap_tck    FF      118        76.8      85.0      86.9      10.1
 =========  ======  =========  ========  ========  ========  ========
 
 These arrivals start from an ideal edge at the clock pin, as the Liberty
 models were written. With the assumed driver of section 8 on the clock pin,
-as the engine's own timing has it, ``core_clk`` arrives 79 ps later at SS
-(mean 507.2 ps). The arrivals are the same in all four modes. The header of
-each hand-off SDC file gives both sets.
+as the engine's own timing has it, ``core_clk`` arrives 82 ps later at SS
+(mean 515.5 ps, as sign-off and flat timing find it). The arrivals are the
+same in all four modes. The header of each hand-off SDC file gives both
+sets. The top's views are timed with sign-off's extraction since release
+1.2 (run r42); release 1.1's, from the layout tool's own extraction, which
+ignores sign-off's cut resistances, read the mean 8 ps earlier (507.2 ps).
 
 Each ``sce_top_CORNER.latency`` file of the hand-off gives the mean of
 each clock at the top's own registers for edges of 0 to 80 ps on its pin,
@@ -228,7 +232,7 @@ tree of their own and then their own trees. The branches are aimed so that
 each partition's registers come at the mean of the top's own. The following
 table gives the mean arrival at each group of registers in flat timing of
 the engine, with the assumed driver on the clock pin, midway between early
-and late (run r41, make flat-timing).
+and late (run r42, make flat-timing).
 
 =================  =========  ===========  ============  ===========  ============
 Registers          Count      SS (ps)      SS offset     FF (ps)      FF offset
@@ -372,7 +376,7 @@ A run goes as follows, with ``scan_mode`` low and both clocks running:
 
 March C- takes about 20,500 ``core_clk`` cycles, bound by the top's 2048-word
 macros. Started and read through the TAP, the routed netlists passed on all
-28 macros in 21,985 ``core_clk`` cycles (``make netlist-bist``, run r41).
+28 macros in 21,985 ``core_clk`` cycles (``make netlist-bist``, run r42).
 A run flushes the datapath as a core reset does and leaves the tables and
 kernels at zero, so they must be loaded again before the next view.
 
@@ -386,7 +390,7 @@ bumps against one grid, gives each its own ports (resets and test mode pins
 shared), and times the pair in every mode at SS and FF with the hand-off
 Liberty models and SDC. The run record (Run r39: integration trial of the
 hand-off) gives its faults, fixes and checks, and the figures below come
-from run r41.
+from run r42.
 
 The following table gives the worst slack of the pair in each mode and
 corner. Only the ports' paths are timed here, since the models hold the
@@ -395,14 +399,14 @@ engine's internal paths.
 =========  ======  ==============  =============
 Mode       Corner  Setup (ps)      Hold (ps)
 =========  ======  ==============  =============
-func       SS      +17.9           +18.0
-func       FF      +128.1          +10.4
-shift      SS      +1,787.6        +18.0
-shift      FF      +1,897.0        +10.4
-capture    SS      +17.9           +18.0
-capture    FF      +128.1          +10.4
-bist       SS      +17.9           +18.0
-bist       FF      +128.1          +10.4
+func       SS      +20.8           +16.7
+func       FF      +127.2          +9.4
+shift      SS      +1,788.5        +16.7
+shift      FF      +1,897.2        +9.4
+capture    SS      +20.8           +16.7
+capture    FF      +127.2          +9.4
+bist       SS      +20.8           +16.7
+bist       FF      +127.2          +9.4
 =========  ======  ==============  =============
 
 Every pin of both copies lies on the chip's tracks, and every bump of both
@@ -414,31 +418,47 @@ and cells (17 in func, capture and bist, 5 in shift) were left out, and the
 12 Not analysed and estimates
 =============================
 
-* Crosstalk is bounded, not analysed. The router's crosstalk buffering was
-  turned off and sign-off computes no coupling delay or noise. The bound
-  (``make crosstalk``, run r41) times each level and the flat engine in
-  every mode with each coupling capacitance taken twice to ground at SS for
-  setup and as zero at FF for hold, without timing windows. The following
-  table gives the worst slack of the bound over the four modes against the
-  nominal figure.
+* Crosstalk delay is analysed with timing windows, and misses
+  (``make crosstalk``, run r42, whose layouts are r41's). Each coupling
+  capacitance of sign-off's extraction counts twice at SS for setup and
+  not at all at FF for hold where the timing windows of its two nets meet,
+  and once where they do not or one net never switches. The following
+  table gives the worst slack over the four modes, nominal, windowed, and
+  the window-free bound of release 1.1 (every coupling twice, or none).
 
-  ==========  ===================  ===================  ==================  ==================
-  Level       Setup at SS, x2      Setup at SS,         Hold at FF, x0      Hold at FF,
-              (ps)                 nominal (ps)         (ps)                nominal (ps)
-  ==========  ===================  ===================  ==================  ==================
-  sce_part    -26.0                +24.2                -1.4                +12.3
-  sce_top     -122.4               +7.5                 -15.1               +8.0
-  flat        -122.4               +11.0                -22.6               +4.6
-  ==========  ===================  ===================  ==================  ==================
+  ==========  =========  =========  =========  =========  =========  =========
+  Level       Setup,     Setup,     Setup,     Hold,      Hold,      Hold,
+              nominal    windowed   bound      nominal    windowed   bound
+              (ps)       (ps)       (ps)       (ps)       (ps)       (ps)
+  ==========  =========  =========  =========  =========  =========  =========
+  sce_part    +23.7      -30.7      -26.0      +12.3      -1.6       -1.4
+  sce_top     +7.7       -109.6     -122.4     +8.0       -11.6      -15.1
+  flat        +10.1      -113.5     -122.4     +4.4       -26.8      -22.6
+  ==========  =========  =========  =========  =========  =========  =========
 
-  No net on the worst paths has one neighbour holding half of its coupling,
-  so the bound's misses come from many neighbours together and are not
-  cured by spacing one net. Noise is not analysed.
+  The nominal figures are the windowed check's own, in the layout tool's
+  timer; sign-off's own figures stand in the README's table of targets.
+
+  The windows meet for 92 to 95% of the coupling. The worst victims are the
+  top's long nets on M4 to M7 (30 to 100 um), which run in bundles beside
+  each other with 3 to 8 fF of coupling each and edges of up to 140 ps at
+  SS. Three attempts to close it in the layout are recorded ("Runs a1 to a7
+  and r42"); the miss stands listed as ``crosstalk-windows``. Noise
+  (glitches) is not analysed.
+
+  The figures hold for the engine alone. The chip must keep its own wires
+  off the engine's outline on every layer, as the abstract obstructs it,
+  run the wires to the engine's pins across the edge rather than along it,
+  and keep its wires in a monitor corner at least 1 um from the corner's
+  edges, since no neighbour outside the engine is counted. The top's wires
+  that cross a partition on M7 (two nets of 25 um in r41) carry a bound of
+  0.064 fF a um for the coupling to the partition's wires under them, which
+  neither level's extraction sees.
 * The SRAM timing views are typical only. Paths through the SRAMs carry a
   10% derate in their place, and SRAM power comes from the specification's
   estimates, so both are estimates.
 * Flat timing of the engine over all its registers meets setup by 11.0 ps
-  at SS and hold by 4.6 ps at FF in all four modes (run r41). Balanced at
+  at SS and hold by 4.6 ps at FF in all four modes (run r42). Balanced at
   SS, the partitions' registers come 6.1 to 9.4 ps before the top's own at
   FF (section 6).
 * The partition's timing models were written from its functional

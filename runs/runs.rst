@@ -467,6 +467,76 @@ of the runs that decided something follow the table.
      - -
      - 0
      - 9,917.8
+   * - a1
+     - both
+     - -
+     - routed, windowed ECO, filled
+     - -29.4
+     - -
+     - +8.3
+     - -
+     - 0
+     - -
+   * - a2
+     - sce_part
+     - -
+     - routed, windowed ECO, filled
+     - +0.7
+     - 0.00
+     - +9.8
+     - -
+     - 0
+     - -
+   * - a4
+     - both
+     - -
+     - routed, windowed ECO, filled
+     - -29.5
+     - -
+     - +8.4
+     - -
+     - 0
+     - -
+   * - a5
+     - both
+     - -
+     - routed, ECO stage, filled
+     - +8.3
+     - 0.00
+     - +8.2
+     - -
+     - 0
+     - -
+   * - a6
+     - sce_top
+     - -
+     - global route failed (legalization)
+     - -73.0
+     - -6.18
+     - -
+     - -
+     - -
+     - -
+   * - a7
+     - both
+     - -
+     - routed, ECO stage, filled
+     - +7.3
+     - 0.00
+     - +8.1
+     - -
+     - 0
+     - -
+   * - r42
+     - both
+     - 8021ecb
+     - routed, GDS, whole sign-off, release bars, hand-off
+     - +7.3
+     - 0.00
+     - +8.1
+     - -
+     - 0
+     - 9,917.8
 
 Hold, overflow and DRC count are empty until the clock tree and routing have
 run. From run 16 on, slack and hold are the flow's own figures at its last
@@ -476,7 +546,8 @@ figures of the last runs stand in the records. The records are
 ``r02_part_lanes32.rst``, ``r04_top_fences.rst``, ``r09_top_streams.rst``,
 ``r10_top_column.rst``, ``r14_top_reset.rst``, ``r15_route.rst``,
 ``r24_top_close.rst``, ``r33_top_setup.rst``, ``r37_partition_clocks.rst``,
-``r39_integration_trial.rst`` and ``r41_partition_branches.rst``. Run r36's area is
+``r39_integration_trial.rst``, ``r41_partition_branches.rst`` and
+``r42_crosstalk_windows.rst``. Run r36's area is
 sign-off's cell area; the rows of r33 to r35 leave it blank, as their
 records give none. Run r38 is ``make signoff`` from a clean checkout with an
 empty build folder. The final DEFs of both levels are byte for byte those of
@@ -500,3 +571,14 @@ r40's flow, before the ECO stage. Run r41 is the release run of release
 a6239a3 with an empty build folder (4,653 s, every step passed), then
 ``make release-bars`` on the same build (2,098 s). Its partition's final
 DEF is byte for byte r40's, and its top's is x5's.
+
+Runs a1 to a7 tried to close crosstalk delay with timing windows in the
+layout (record "Runs a1 to a7 and r42: crosstalk delay with timing
+windows"), from copies of the flow in
+build folders seeded with r41's; their flow copies were not kept, so the
+commit is left blank. Rows with both levels give the top's figures, the
+flow's own after the ECO stage (a6: after the tree, where global routing
+stopped). Run r42 is the release run of release 1.2: ``make signoff
+SIGNOFF_FLAGS=--record`` from a clean checkout of 8021ecb with an empty
+build folder (5,169 s), then ``make release-bars`` on the same build
+(2,057 s). Its final DEFs are byte for byte r41's.

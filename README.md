@@ -12,43 +12,54 @@ an IEEE 1149.1 TAP.
 
 ## Status
 
-**Release 1.1** (tag `v1.1`). Both levels are built at full size (all 28
-SRAMs) from RTL to a routed, filled layout and GDS, and the whole sign-off
-has been run on each in all four modes by one `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of commit `a6239a3` with an
-empty build folder (run r41, 4,653 s, RTL frozen at `c92ec94`),
-followed by `make release-bars` on the same build (2,098 s). **The
-partition `sce_part` (29 checks) and the top `sce_top` (30 checks) are
-signed off: SIGNOFF PASS at both levels, with the `[frozen]` check of the
-ECO stage, and both pass the release bars of `signoff run --release`
-(30 and 31 checks).** Every own sign-off script of that run passes. Flat
-timing of the engine against the mean over all its registers now meets
-setup and hold in all four modes at SS and FF, so `flat-setup` has left
-signoff/pending. The crosstalk bound, a new own check without a target,
-misses and stands listed as `crosstalk-bound` (see below). The commits
-after `a6239a3` change only documents, the records of that run and the
-reason text of that pending row.
+**Release 1.2** (code commit `8021ecb`; the release commit is the one
+that brought this text, see the table of releases).
+Both levels are built at full size (all 28 SRAMs) from RTL to a routed,
+filled layout and GDS, and the whole sign-off has been run on each in all
+four modes by one `make signoff SIGNOFF_FLAGS=--record` from a clean
+checkout of commit `8021ecb` with an empty build folder (run r42,
+5,169 s, RTL frozen at `c92ec94`), followed by `make release-bars` on
+the same build (2,057 s). **The partition `sce_part` (29 checks) and
+the top `sce_top` (30 checks) are signed off: SIGNOFF PASS at both
+levels, with the `[frozen]` check of the ECO stage, and both pass the
+release bars of `signoff run --release` (30 and 31 checks).** Both
+levels' final layouts are those of release 1.1 (run r41), byte for byte.
+Crosstalk is now analysed with timing windows (`make crosstalk`, in `make
+signoff`): it misses at both levels and in flat timing, and stands listed
+as `crosstalk-windows` with three recorded attempts to close it (see the
+open items). The window-free bound of release 1.1 stays listed as
+`crosstalk-bound`. Every other own sign-off script of run r42 passes.
 runs/runs.rst has the table of runs, and runs/signoff.csv the recorded
 figures.
 
-## Changes since release 1.0
+## Releases
 
-The RTL and the locked limits are unchanged. The following table gives
-each change and what it gained, from run r41 against run r39 (release
-1.0, the same layout as r40).
+Each release is the commit named here: a clone of main holds no tags. The
+code commit is the one the release run was made from, with an empty build
+folder; the release commit adds only documents and the run's records.
+
+| Release | Code commit | Release commit | Release run | Date | Verdict |
+|---|---|---|---|---|---|
+| 1.0 | `75e1cc9` | `2d1e2c3` | r39: `make signoff` and `make release-bars` (r40 repeated it from `2d1e2c3` with the same results) | 2026-12-24 | SIGNOFF PASS at both levels, release bars passed |
+| 1.1 | `a6239a3` | `8b99fd3` | r41: `make signoff` and `make release-bars` | 2026-12-25 | SIGNOFF PASS at both levels with `[frozen]`, release bars passed |
+| 1.2 | `8021ecb` | the commit that brought this row | r42: `make signoff` and `make release-bars` | 2026-12-25 | SIGNOFF PASS at both levels with `[frozen]`, release bars passed |
+
+## Changes since release 1.1
+
+The RTL, the locked limits and both levels' layouts are unchanged. The
+following table gives each change and what it gained (run r42).
 
 | Change | Gain |
 |---|---|
-| The top's partition clock pins hang on four mirrored branches of their own from the root net, aimed at the mean of the top's own registers ("Runs x1 to x5 and r41: partition clock pins on branches of their own") | the partitions' registers lie -3.6 to -0.8 ps from the top's mean at SS in flat timing (r39: -5.1 to +23.3); flat timing's setup at SS +11.0 ps (r39: -3.2); the top's sign-off setup +7.5 ps and hold +8.0 ps (r39: +3.3 and +1.3) |
-| The views write a latency table of each corner: each clock's mean arrival at the registers, midway between early and late, for edges of 0 to 80 ps on its pin | the branches aim at the mean that flat timing finds (within 1.2 to 1.8 ps), where the Liberty's clock tree arcs give only the earliest and latest register; both levels' tables go with the hand-off |
-| ECO stage: the last layout stage extracts the routed layout as sign-off does, repairs what misses, reroutes only what it touched, fills and writes the final database; the top's hook trims each partition branch by threshold voltage flavours | sign-off's `[frozen]` check shows that the ECO changed no function; on run r41 it found nothing to change at either level |
-| Crosstalk bound (`make crosstalk`, own check in `make signoff`) | coupling is now bounded: see the open items |
-| Flat timing reports the mean clock arrival of each group of registers | the balance is measured in every mode and corner |
+| Crosstalk delay with timing windows: each level and the flat engine, all four modes, SS setup and FF hold, from sign-off's extraction, with the victims' lengths, layers and largest neighbours (`make crosstalk`, in `make signoff`) | what the layout really gives instead of a bound: setup at SS -30.7, -109.6 and -113.5 ps (partition, top, flat), hold at FF -1.6, -11.6 and -26.8 ps, against the bound's -26.0, -122.4 and -122.4, -1.4, -15.1 and -22.6 ps; seen to fail on eleven faulty inputs |
+| The top's hand-off views are timed with sign-off's extraction (the layout tool's own ignores the cut resistances that sign-off uses) | the hand-off's latency tables and SDC headers put the top's mean arrival at SS at 515.5 ps, where sign-off and flat timing find 515.5 ps (release 1.1: 507.2); the integration trial, timed from these views, meets by +20.8 ps setup and +9.4 ps hold (r41: +17.9 and +10.4) |
+| The ECO stage can repair under windowed coupling, in rounds (a level's ECO settings name the factors, margins and rounds), and extracts with every coupling capacitor kept | closed the partition in run a4 (+6.5 ps setup, +1.3 ps hold windowed, on sign-off's extraction); off in the release, since the top laid out anew around that partition failed sign-off, and at the top the rounds gained windowed slack only by giving nominal setup away (record "Runs a1 to a7 and r42") |
+| The own timing checks share their settings, inputs and libraries (`scripts/timing_common.tcl`) | flat timing and the crosstalk bound give the same figures as in run r41 from one copy of that code |
 
 ## Targets
 
 The following table gives every target of the specification with its figure
-from run r41. Slack is sign-off's, at SS with 5% OCV for setup and at every
+from run r42 (the layouts of r41, byte for byte, and the same figures). Slack is sign-off's, at SS with 5% OCV for setup and at every
 corner for hold, over the four modes.
 
 | Target | Specification | Measured |
@@ -74,16 +85,27 @@ corner for hold, over the four modes.
 
 ## Open items and weaknesses
 
-- Crosstalk bound (`make crosstalk`, own check, no target in this release):
-  with each coupling capacitance taken twice to ground, setup at SS misses
-  by 122.4 ps at the top, 26.0 ps in the partition and 122.4 ps in flat timing, and
-  with coupling taken as zero, hold at FF misses by 15.1, 1.4 and 22.6 ps (run
-  r41). This is a bound, not a measurement: it has no timing windows and
-  takes every neighbour as switching against every path at once. On the
-  worst paths no net has one neighbour holding half of its coupling, so no
-  spacing rule or layer move on a single net cures it, and the router's
-  crosstalk buffering stays off (tools/README.rst gives why). Crosstalk
-  delay and noise are not analysed. Listed as `crosstalk-bound`.
+- Crosstalk with timing windows (`make crosstalk`, own check) misses, listed
+  as `crosstalk-windows`: setup at SS by 30.7 ps in the partition, 109.6 ps
+  at the top and 113.5 ps in flat timing, hold at FF by 1.6, 11.6 and
+  26.8 ps (run r42). Three attempts missed (record "Runs a1 to a7 and
+  r42"): repairs of the routed layout under windowed coupling closed the
+  partition, but the top laid out anew around it failed sign-off hold by
+  1.8 ps and flat setup by 18.2 ps, and at the top the same repairs, in
+  rounds, reached -22.0 ps windowed at best (the flow's figure) with
+  nominal setup at -0.9 ps, and did not converge; twice the
+  spacing for long nets broke the partition's timing at global route; a
+  70 ps limit on data edges at the top did not fit. The worst victims are
+  the top's long M4 to M7 nets, in bundles, with slow edges at SS. The
+  layout tool's own crosstalk terms could not serve (tools/README.rst,
+  section 6). Noise (glitches) is not analysed.
+- The window-free crosstalk bound of release 1.1 misses as before (setup
+  -26.0, -122.4 and -122.4 ps; hold -1.4, -15.1 and -22.6 ps in the
+  partition, at the top and in flat timing, run r42), listed as
+  `crosstalk-bound`.
+- The top's nominal closure does not survive a change of the partition:
+  the layouts of runs a1, a4 and a5, each with a changed partition, came
+  out 16 to 26 ps short of r41's at the tree or in flat timing.
 - Balanced at SS, the partitions' registers come 6.1 to 9.4 ps before the
   top's at FF in flat timing, since the top's tree and the branches scale
   differently between corners. Flat timing still meets hold there by
@@ -93,10 +115,13 @@ corner for hold, over the four modes.
   is untested. Its trim of the partition branches can only
   slow a branch (a slower threshold voltage flavour keeps the wires); in run
   r41 it changed nothing at either level.
-- The hand-off views and the arrivals in the hand-off SDC headers come from
-  the flow's own extraction, which puts the mean arrival at the top's
-  registers at SS 8 ps before sign-off's (507.2 against 515.5 ps in run
-  r41, with the assumed driver), as in release 1.0 (507.7 against 516.5).
+- The partition's views are timed with the flow's own extraction, which
+  ignores sign-off's cut resistances. They feed the top's layout, which a
+  change of them lays out anew (see above), so they stay as in release
+  1.1 (their mean clock arrival lies within 0.4 ps of sign-off's
+  extraction's); the top's hand-off views use sign-off's extraction. The flow's
+  figures at both levels stay a little off sign-off's for the same reason
+  (r41's top: +7.3 ps against sign-off's +7.5 ps).
 - Mutants: nine survivors of the last draw (four in the partition, five at
   the top) change no output under any stimulus that the interface allows;
   the testbench READMEs give each with its reason. Two of them show only at
@@ -152,7 +177,8 @@ lane. A step runs also after another failed, and the last line counts them.
 `make signoff` rebuilds both levels from synthesis to GDS, through the ECO
 stage, and runs, in one lane, the whole `signoff run` of the partition and
 then of the top, flat timing of the top with its four partitions, the
-crosstalk bound of each level and of the flat engine, the own layout checks (SLVT
+crosstalk bound and the crosstalk delay with timing windows of each level
+and of the flat engine, the own layout checks (SLVT
 share, monitor corners, chains and lockup latches, partition outline), the
 sum of both levels' IR drops, the scan flush, BIST and four-state runs on the
 routed netlists, the equivalence of each routed netlist with its RTL in
@@ -160,18 +186,20 @@ functional mode and in capture mode, the hand-off views and the integration
 trial. `make release-bars` then runs `signoff run --release` on both levels
 over the same build. The `signoff` command is the project's sign-off, and
 only its verdict SIGNOFF PASS counts as signed off. runs/signoff_sce_part.txt
-and runs/signoff_sce_top.txt hold the excerpts of run r41, including its
+and runs/signoff_sce_top.txt hold the excerpts of run r42, including its
 release bars, and runs/signoff.csv its recorded figures. The own checks'
 faulty inputs run with `make -f scripts/checks.mk checks-test` (the
 crosstalk cases alone with `CHECKS_ONLY=crosstalk` on a routed build), and
 each case must end as listed there.
 
 The ECO stage is the last layout stage (`flow/common/finish.tcl`). It reads
-the routed database, extracts it as sign-off does and reads the SPEF for
-every corner, runs the level's own edits (the top's trims the partition
-branches), repairs slew, setup and hold only where a limit or margin is
-missed, legalizes only new and resized cells, reroutes only the nets it
-touched, fills, and writes the final database and views. Sign-off's
+the routed database, extracts it with sign-off's rules (keeping every
+coupling capacitor) and reads the SPEF for every corner, runs the level's
+own edits (the top's trims the partition branches), repairs slew, setup and
+hold only where a limit or margin is missed, legalizes only new and resized
+cells, reroutes only the nets it touched, fills, and writes the final
+database and views. A level's ECO settings may ask for repairs under
+windowed coupling and for several rounds; the release uses neither. Sign-off's
 `[frozen]` section names the routed DEF that the stage starts from and
 keeps ports, logic, pins, pin order and outline.
 
@@ -190,10 +218,10 @@ holds the partition's abstract and models, which its netlist instantiates.
 The [Coney-SCE integration notes](doc/integration.rst) are the engine's datasheet for the
 chip team, and `make integration-trial` places and times two engines from
 the top's hand-off alone (run record "Run r39: integration trial of the
-hand-off"). In run r41 an
+hand-off"). In run r42 an
 upright and a mirrored engine kept every pin on the kit's tracks and every
 bump on one 50 um grid, and the pair met timing in all four modes at SS and
-FF with the hand-off models and SDC (worst +17.9 ps setup, +10.4 ps hold).
+FF with the hand-off models and SDC (worst +20.8 ps setup, +9.4 ps hold).
 
 ## Layout of the repository
 
@@ -205,7 +233,7 @@ FF with the hand-off models and SDC (worst +17.9 ps setup, +10.4 ps hold).
 | `tb/`, `tests/` | testbenches, the project's SRAM models, generated cases, unit and four-state benches, check cases |
 | `constraints/` | SDC of each level and mode |
 | `flow/` | floorplan, power grid, scan, placement, tree and partition clock branches, routing, ECO, view and hand-off scripts, one per stage, and the integration trial |
-| `scripts/` | own checks (flat timing, crosstalk bound, layout checks, IR sum), the GDS merge, pictures, and the hand-off's abstract, pin order and chain definitions |
+| `scripts/` | own checks (flat timing, crosstalk bound and windowed crosstalk, layout checks, IR sum), the GDS merge, pictures, the views' sign-off extraction, and the hand-off's abstract, pin order and chain definitions |
 | `signoff/` | sign-off configurations, locked limits and the list of open items |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools, with their versions |
@@ -225,7 +253,7 @@ The test command, which CI runs through `.ci/run`, is
 
 `make signoff` runs the whole sign-off as above, `make release-bars` the
 release bars after it, `make layout` builds both levels, `make crosstalk`
-the crosstalk bound on a signed-off build, `make handoff` the
+the crosstalk bound and the windowed analysis on a signed-off build, `make handoff` the
 hand-off, `make integration-trial` the trial of two engines, `make cases` regenerates the test cases
 from the model (at `LANES` = 32), and `make doc-images` redraws the pictures
 in doc/images from the routed layouts. Make `build/` a link to a folder
