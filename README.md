@@ -12,8 +12,8 @@ an IEEE 1149.1 TAP.
 
 ## Status
 
-**Release 1.2** (code commit `8021ecb`; the release commit is the one
-that brought this text, see the table of releases).
+**Release 1.2** (code commit `8021ecb`, release commit `c390615`; see
+the table of releases).
 Both levels are built at full size (all 28 SRAMs) from RTL to a routed,
 filled layout and GDS, and the whole sign-off has been run on each in all
 four modes by one `make signoff SIGNOFF_FLAGS=--record` from a clean
@@ -42,7 +42,7 @@ folder; the release commit adds only documents and the run's records.
 |---|---|---|---|---|---|
 | 1.0 | `75e1cc9` | `2d1e2c3` | r39: `make signoff` and `make release-bars` (r40 repeated it from `2d1e2c3` with the same results) | 2026-12-24 | SIGNOFF PASS at both levels, release bars passed |
 | 1.1 | `a6239a3` | `8b99fd3` | r41: `make signoff` and `make release-bars` | 2026-12-25 | SIGNOFF PASS at both levels with `[frozen]`, release bars passed |
-| 1.2 | `8021ecb` | the commit that brought this row | r42: `make signoff` and `make release-bars` | 2026-12-25 | SIGNOFF PASS at both levels with `[frozen]`, release bars passed |
+| 1.2 | `8021ecb` | `c390615` | r42: `make signoff` and `make release-bars` | 2026-12-25 | SIGNOFF PASS at both levels with `[frozen]`, release bars passed |
 
 ## Changes since release 1.1
 
@@ -142,28 +142,27 @@ corner for hold, over the four modes.
 
 `make ci` (run by `.ci/run`) checks what every landing must keep. The
 following table gives its steps and their times in the run of `.ci/run` from
-a clean clone of commit `a6239a3`, the code of release 1.1, with an empty
-`HOME` and an empty build folder, which passed in 1,441 s (24 minutes).
-The same run from a clean clone of tag `v1.1` passed all 15 steps again in
-1,567 s.
+a clean clone of commit `c390615`, the release commit of release 1.2, with
+an empty `HOME` and an empty build folder, which passed all 15 steps in
+1,366 s (23 minutes).
 
 | Lane | Step | What it runs | Time (s) |
 |---|---|---|---|
-| main | `synth` | synthesis of both levels | 22 |
-| main | `eqcheck` | equivalence of each synthesized netlist with its RTL | 34 |
-| main | `layout` | both levels at full size to GDS, through detailed routing and the ECO stage, with the partition's views | 1,076 |
-| main | `ci-early-part` | `signoff run --early` on the placed partition | 106 |
-| main | `ci-early-top` | `signoff run --early` on the placed top | 133 |
-| main | `check-floorplan` | floorplan and scan chain check of both placed levels | 16 |
-| main | `flow-gate` | placed and routed reports against the flow's bars and signoff/pending | 6 |
-| main | `scan-flush` | every chain and channel shifted through the routed netlists | 10 |
-| main | `eqcheck-final` | equivalence of the last netlist of the flow with the RTL, both levels | 26 |
-| side | `model-test` | reference model self-checks | 11 |
-| side | `unit` | unit benches | 6 |
-| side | `ci-bench-part` | `signoff run --only lock,design,bench,coverage,mutants`, partition | 110 |
-| side | `ci-bench-top` | the same at the top | 460 |
-| side | `xcheck-rtl` | four-state reset simulation of the RTL | 7 |
-| side | `flow-gate-test` | the flow gate on faulty scratch reports | 5 |
+| main | `synth` | synthesis of both levels | 20 |
+| main | `eqcheck` | equivalence of each synthesized netlist with its RTL | 29 |
+| main | `layout` | both levels at full size to GDS, through detailed routing and the ECO stage, with the partition's views | 1,032 |
+| main | `ci-early-part` | `signoff run --early` on the placed partition | 83 |
+| main | `ci-early-top` | `signoff run --early` on the placed top | 114 |
+| main | `check-floorplan` | floorplan and scan chain check of both placed levels | 20 |
+| main | `flow-gate` | placed and routed reports against the flow's bars and signoff/pending | 7 |
+| main | `scan-flush` | every chain and channel shifted through the routed netlists | 13 |
+| main | `eqcheck-final` | equivalence of the last netlist of the flow with the RTL, both levels | 28 |
+| side | `model-test` | reference model self-checks | 12 |
+| side | `unit` | unit benches | 9 |
+| side | `ci-bench-part` | `signoff run --only lock,design,bench,coverage,mutants`, partition | 100 |
+| side | `ci-bench-top` | the same at the top | 426 |
+| side | `xcheck-rtl` | four-state reset simulation of the RTL | 11 |
+| side | `flow-gate-test` | the flow gate on faulty scratch reports | 8 |
 
 The flow gate fails on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro, an unconnected supply pin, a signal net without
