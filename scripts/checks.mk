@@ -18,7 +18,7 @@ CHECKS_OUT   := $(BUILD)/checks
 CHECKS_FLOW  := flow
 CHECKS_TOOL   = $(OPENROAD) -exit -no_init -no_splash -threads 1
 
-.PHONY: flat-timing flat-timing-sessions flat-timing-report check-layout ir-sum checks-placed flat-timing-placed check-layout-placed checks-test
+.PHONY: flat-timing flat-timing-sessions flat-timing-report check-layout ir-sum channel-cells checks-placed flat-timing-placed check-layout-placed checks-test
 
 # ---------------------------------------------------------------------------
 # Inputs
@@ -142,6 +142,17 @@ check-layout:
 	 $(call check_layout_run,sce_top,$(CHECKS_TOP_LEFS),$(CHECK_TOP_DEF),$(CHECK_TOP_CHAINS),cells corners scan); \
 	 [ $$rc -eq 0 ] && echo "layout checks passed" || echo "layout checks failed"; \
 	 [ $$rc -eq 0 ]
+
+# ---------------------------------------------------------------------------
+# Cells in the channels between the partitions
+# ---------------------------------------------------------------------------
+# A report without a limit: the cells that stand in each channel, by kind,
+# and the masters of any logic there.
+CHANNEL_DEF ?= $(BUILD)/sce_top/final/sce_top.def
+CHANNEL_LEF ?= $(BUILD)/sce_part/views/sce_part.lef
+
+channel-cells:
+	@$(PYTHON) scripts/channel_cells.py $(CHANNEL_DEF) --lef $(CHANNEL_LEF) --partitions $(XTALK_PARTITIONS)
 
 # ---------------------------------------------------------------------------
 # IR drop of both levels
@@ -398,7 +409,8 @@ define xtalk_window_session
 $(XTALK_OUT)/windows.$(1).$(2).$(3).rc: FORCE_CHECKS
 	@mkdir -p $$(@D)
 	@rm -rf $(XTALK_OUT)/windows.$(1).$(2).$(3).sum $(XTALK_OUT)/windows.$(1).$(2).$(3).victims \
-	   $(XTALK_OUT)/windows.$(1).$(2).$(3).victims.rpt $(XTALK_OUT)/windows.$(1).$(2).$(3).work
+	   $(XTALK_OUT)/windows.$(1).$(2).$(3).victims.rpt $(XTALK_OUT)/windows.$(1).$(2).$(3).work \
+	   $(XTALK_OUT)/windows.$(1).$(2).$(3).paths $(XTALK_OUT)/windows.$(1).$(2).$(3).classes
 	@start=$$$$(date +%s); \
 	 PLATFORM_DIR=$(PLATFORM_DIR) XTALK_LEVEL=$(1) XTALK_MODE=$(2) XTALK_CORNER=$(3) XTALK_OUT=$(XTALK_OUT) \
 	  XTALK_PYTHON=$(PYTHON) XTALK_PARTITIONS="$(XTALK_PARTITIONS)" XTALK_VICTIM_PATHS=$(XTALK_WINDOW_PATHS) \
@@ -412,6 +424,10 @@ $(XTALK_OUT)/windows.$(1).$(2).$(3).rc: FORCE_CHECKS
 	 rc=$$$$?; \
 	 echo $$$$(( $$$$(date +%s) - start )) > $(XTALK_OUT)/windows.$(1).$(2).$(3).time; \
 	 if [ $$$$rc -le 1 ] && [ -s $(XTALK_OUT)/windows.$(1).$(2).$(3).victims ]; then \
+	    $(PYTHON) scripts/crosstalk_classes.py $(XTALK_OUT)/windows.$(1).$(2).$(3).paths --level $(1) \
+	      $(call xtalk_def_args,$(1)) --lef $(XTALK_PART_VIEWS)/sce_part.lef --partitions $(XTALK_PARTITIONS) \
+	      --label "$(1) $(2) $(3)" --report $(XTALK_OUT)/windows.$(1).$(2).$(3).classes \
+	      >> $(XTALK_OUT)/windows.$(1).$(2).$(3).log 2>&1 || rc=2; \
 	    $(PYTHON) scripts/crosstalk_windows.py victims $(XTALK_OUT)/windows.$(1).$(2).$(3).victims \
 	      $(call xtalk_def_args,$(1)) --pairs-dir $(XTALK_OUT)/windows.$(1).$(2).$(3).work \
 	      --label "$(1) $(2) $(3)" --report $(XTALK_OUT)/windows.$(1).$(2).$(3).victims.rpt \
@@ -438,7 +454,7 @@ crosstalk-window-report:
 	 for run in $(XTALK_RUNS); do \
 	    stem=$(XTALK_OUT)/windows.$$run; \
 	    rc=$$(cat $$stem.rc 2>/dev/null || echo missing); \
-	    if [ -s $$stem.sum ] && [ -s $$stem.victims.rpt ] && { [ "$$rc" = 0 ] || { [ "$$rc" = 1 ] && grep -q '^XTALK MISSED:' $$stem.log; }; }; then \
+	    if [ -s $$stem.sum ] && [ -s $$stem.victims.rpt ] && [ -s $$stem.classes ] && { [ "$$rc" = 0 ] || { [ "$$rc" = 1 ] && grep -q '^XTALK MISSED:' $$stem.log; }; }; then \
 	        bound=$$(head -1 $(XTALK_OUT)/$$run.sum 2>/dev/null | awk '{print $$6}'); \
 	        printf '%s %9s %6s\n' "$$(head -1 $$stem.sum)" "$${bound:--}" "$$(cat $$stem.time)"; \
 	    else \
@@ -453,6 +469,7 @@ crosstalk-window-report:
 	       set -- $$worst; \
 	       echo "$$level $$corner: worst windowed $$4 $$7 ps in $$2; victims:"; \
 	       sed -n '4,8p' $(XTALK_OUT)/windows.$$level.$$2.$$corner.victims.rpt | cut -c1-150 | sed 's/^/  /'; \
+	       sed 's/^/  /' $(XTALK_OUT)/windows.$$level.$$2.$$corner.classes; \
 	    done; \
 	 done; \
 	 echo "crosstalk windows: $$failed failed among $(words $(XTALK_RUNS)) sessions, $$open open on a listed miss, reports in $(XTALK_OUT)"; \

@@ -101,7 +101,7 @@ def number(value):
 
 def rewrite_one(job):
     """Rewrites one SPEF for one instance with every factor; returns its figures."""
-    spef_path, instance, outputs, factor_list, windows_path, pairs_path, extras = job
+    spef_path, instance, outputs, factor_list, windows_path, pairs_path, extras, boundary = job
     windows = Windows(windows_path)
     spef = coupling_share.Spef(spef_path, neighbours=False)
     prefix = f"{instance}/" if instance else ""
@@ -131,7 +131,7 @@ def rewrite_one(job):
                 if fields and fields[0] == "*D_NET":
                     block = {"token": fields[1], "lines": [line], "ground": 0.0,
                              "met": 0.0, "apart": 0.0, "neighbours": {}, "own": None, "index": 0,
-                             "extra": extras.get(timer_name(fields[1]), 0.0)}
+                             "extra": extras.get(timer_name(fields[1]), 0.0), "boundary": False}
                     block["window"] = windows.nets.get(timer_name(fields[1]))
                     section = None
                 else:
@@ -141,6 +141,13 @@ def rewrite_one(job):
             key = fields[0] if fields else ""
             if key in ("*CONN", "*CAP", "*RES", "*INDUC"):
                 section = key
+            # In flat timing a net through a partition's port is one net with
+            # the wires of both files, which its probe sum would not see.
+            if section == "*CONN" and boundary is not None and len(fields) > 1:
+                if key == "*P" and instance:
+                    block["boundary"] = True
+                elif key == "*I" and not instance and plain(spef.name(fields[1].rsplit(":", 1)[0])) in boundary:
+                    block["boundary"] = True
             if key == "*END":
                 block["lines"].append(line)
                 if block["extra"] and block["own"] is None:
@@ -149,7 +156,9 @@ def rewrite_one(job):
                 write_block(block, handles, factor_list, spef.scale)
                 met_ff = block["met"]
                 name = timer_name(block["token"])
-                if probe is None or met_ff > probe[2]:
+                # A covered net carries its cover on top, which the probe's
+                # sum leaves out.
+                if not block["extra"] and not block["boundary"] and (probe is None or met_ff > probe[2]):
                     probe = (name, block["ground"], met_ff, block["apart"])
                 if pairs is not None and block["neighbours"]:
                     ranked = sorted(block["neighbours"].items(), key=lambda item: -item[1][0])[:3]
@@ -201,6 +210,8 @@ def rewrite_one(job):
         fail_run(f"{spef_path}: the last net has no *END")
     if figures["pairs"] == 0:
         fail_run(f"{spef_path} holds no coupling capacitance")
+    if probe is None:
+        fail_run(f"{spef_path}: no net without a cover or a partition port to probe")
     if figures["unresolved"] > 0.001 * figures["pairs"]:
         fail_run(f"{spef_path}: {figures['unresolved']} coupling nodes belong to no net of the file")
     if pairs is not None:
@@ -265,7 +276,9 @@ def rewrite(args):
             fail_run(f"no SPEF at {source}")
         outputs = [f"{stem}.x{value:g}.spef" for value in factor_list]
         pairs = f"{stem}.pairs.tsv" if args.pairs else None
-        jobs.append((source, instance, outputs, factor_list, args.windows, pairs, extras if not instance else {}))
+        boundary = set(args.boundary) if args.boundary else None
+        jobs.append((source, instance, outputs, factor_list, args.windows, pairs, extras if not instance else {},
+                     boundary))
     try:
         with ProcessPoolExecutor(max_workers=min(len(jobs), args.jobs)) as pool:
             results = list(pool.map(rewrite_one, jobs))
@@ -533,6 +546,8 @@ def main():
     command.add_argument("--factor", action="append", required=True, help="factor where windows meet")
     command.add_argument("--pairs", action="store_true", help="write each net's largest neighbours")
     command.add_argument("--cover", help="the cover of the top's nets over partitions (subcommand cover)")
+    command.add_argument("--boundary", nargs="*", help="flat timing: the partition instances, whose port nets"
+                         " are not taken as probes")
     command.add_argument("--jobs", type=int, default=5)
     command.set_defaults(run=rewrite)
 

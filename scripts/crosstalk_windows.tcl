@@ -138,6 +138,7 @@ proc script_error {text} {
 # partitions' wires under them, which neither extraction sees, bounded by
 # XTALK_COVER_FF fF a um of their length there.
 set arguments [list --windows $work/windows.tsv --factor 1 --factor $factor --pairs]
+if {$level eq "flat"} { lappend arguments --boundary {*}$partitions }
 set cover_lines {}
 if {$level ne "sce_part"} {
   set top_def [setting XTALK_TOP_DEF]
@@ -301,9 +302,24 @@ dict for {key delay} $steps {
   dict set unit_steps $key [lindex [edge_delay $from $to] $sense]
 }
 
+# Each path's slack at its endpoint with nominal coupling: what the windowed
+# slack lost beyond its data steps came through its clocks.
+set nominal_slacks {}
+foreach row $paths {
+  set nominal [slack_at [lindex $row 2]]
+  lappend nominal_slacks [expr {$nominal eq "" ? "-" : $nominal}]
+}
+
 set victims {}
 set sign [expr {$side eq "max" ? 1.0 : -1.0}]
-foreach row $paths {
+set path_file [open $stem.paths w]
+puts $path_file "# crosstalk delay by net on the $path_count worst paths of $level $mode $corner ($check, factor $factor)"
+puts $path_file "# path INDEX WINDOWED_SLACK_PS NOMINAL_SLACK_PS STARTPOINT ENDPOINT, then step INDEX NET CROSSTALK_PS"
+set index 0
+foreach row $paths nominal $nominal_slacks {
+  incr index
+  puts $path_file [join [list path $index [format %.2f [lindex $row 0]] \
+                           [expr {$nominal eq "-" ? "-" : [format %.2f $nominal]}] [lindex $row 1] [lindex $row 2]] \t]
   set by_net {}
   foreach key [lindex $row 3] {
     lassign $key from to sense
@@ -313,11 +329,13 @@ foreach row $paths {
     dict set by_net $net [expr {([dict exists $by_net $net] ? [dict get $by_net $net] : 0.0) + $delta}]
   }
   dict for {net delta} $by_net {
+    puts $path_file [join [list step $index $net [format %.3f $delta]] \t]
     if {![dict exists $victims $net]} { dict set victims $net [list 0.0 0] }
     lassign [dict get $victims $net] most count
     dict set victims $net [list [expr {max($most, $delta)}] [expr {$count + 1}]]
   }
 }
+close $path_file
 set ranked [lsort -real -decreasing -index 1 [lmap {net row} $victims {list $net [lindex $row 0] [lindex $row 1]}]]
 set ranked [lrange $ranked 0 [expr {$victim_count - 1}]]
 

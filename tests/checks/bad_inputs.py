@@ -170,7 +170,7 @@ def main():
     placed = build / "checks/placed"
     report = build / "signoff/early_sce_part/report.json"
     routed_spef = build / "signoff/sce_part/parasitics/SS.spef"
-    needed = [routed_spef] if args.only else [part_def, part_floorplan, top_def, top_chains, report,
+    needed = [routed_spef, build / "signoff/sce_part/layout/final.def"] if args.only else [part_def, part_floorplan, top_def, top_chains, report,
                                                placed / "sce_top/parasitics/SS.spef", routed_spef]
     for path in needed:
         if not path.is_file():
@@ -181,7 +181,7 @@ def main():
     # Each case runs one make target and must end as expected, with the
     # pattern in its output. The layout checks read the placed levels.
     targets = {"part": "check-layout", "top": "check-layout", "ir": "ir-sum", "flat": "flat-timing",
-               "xtalk": "crosstalk-bound", "xwin": "crosstalk-windows"}
+               "xtalk": "crosstalk-bound", "xwin": "crosstalk-windows", "channel": "channel-cells"}
     placed_layout = dict(CHECK_PART_DEF=part_def, CHECK_TOP_DEF=top_def)
 
     def case(name, pattern, expect="fail", **variables):
@@ -195,7 +195,7 @@ def main():
         cases.append((name, target, expect, pattern, " ".join(f"{key}={value}" for key, value in variables.items())))
 
     crosstalk_cases(case, out, routed_spef)
-    window_cases(case, out, routed_spef)
+    window_cases(case, out, routed_spef, build / "signoff/sce_part/layout/final.def")
     if args.only:
         write_cases(cases, out)
         return
@@ -336,6 +336,13 @@ def main():
          IR_PART_REPORT=good_part, IR_TOP_REPORT=ir_report("ir_top_none", "sce_top", None))
     case("ir_no_report", r"^IR ERROR: .*No such file", IR_PART_REPORT=good_part, IR_TOP_REPORT=out / "missing.json")
 
+    # Channel cells: the placed top and a DEF without its partitions
+    case("channel_good", r"^horizontal channel .*: [0-9]+ cells", CHANNEL_DEF=top_def, expect="pass")
+    unplaced = out / "channel_unplaced.def"
+    unplaced.write_text(re.sub(r"(- u_part[0-9]+ sce_part) \+ [A-Z]+ \( [-0-9]+ [-0-9]+ \) \w+", r"\1",
+                               top_def.read_text()))
+    case("channel_unplaced", r"^CHANNEL ERROR: .*partition u_part0 has no place", CHANNEL_DEF=unplaced)
+
     # Flat timing: missing views, a partition SPEF that is not the partition's,
     # and a hold miss from a raised hold uncertainty in a mode that holds
     placed_top = placed / "sce_top"
@@ -420,10 +427,10 @@ def crosstalk_cases(case, out, routed_spef):
 # Windowed crosstalk: the routed partition in func, its SPEF without
 # coupling, with every coupling capacitance at zero, at 1e-9 of its value
 # (the factor then moves no endpoint), 20 times over, with a broken line,
-# missing, with its DEF missing, a factor of 1, and a timer that ends with 1
-# and no verdict. A miss fails unless a pending row names it. Shift at SS,
+# missing, with its DEF missing or without nets, a factor of 1, and a timer
+# that ends with 1 and no verdict. A miss fails unless a pending row names it. Shift at SS,
 # which meets by far, must pass.
-def window_cases(case, out, routed_spef):
+def window_cases(case, out, routed_spef, part_def):
     (out / "pending_windows").write_text("crosstalk-windows    case row: the windowed slack is missed on purpose\n")
     xwin = dict(XTALK_LEVELS="sce_part", XTALK_MODES="func", XTALK_CORNERS="SS",
                 XTALK_PENDING=out / "pending_none")
@@ -445,6 +452,15 @@ def window_cases(case, out, routed_spef):
     case("xwin_no_spef", r"XTALK ERROR: no parasitics of sce_part", **{**xwin, "XTALK_PART_SPEF_DIR": out / "none"})
     case("xwin_garbled", r"XTALK ERROR: \S*garbled/SS\.spef: ", **{**xwin, "XTALK_PART_SPEF_DIR": out / "garbled"})
     case("xwin_no_def", r"XTALK ERROR: .*No such file", **{**xwin, "XTALK_PART_DEF": out / "none/final.def"})
+
+    # The partition's DEF with its nets left out: the classes of the worst
+    # paths' nets cannot be told.
+    (out / "unrouted").mkdir()
+    text = part_def.read_text()
+    start, end = text.index("\nNETS "), text.index("\nEND NETS")
+    (out / "unrouted/final.def").write_text(text[:start] + "\nNETS 0 ;" + text[end:])
+    case("xwin_unrouted", r"XTALK ERROR: classes: [0-9]+ of the [0-9]+ nets on the worst paths have no route",
+         **{**xwin, "XTALK_PART_DEF": out / "unrouted/final.def"})
     case("xwin_unit_factor", r"XTALK ERROR: XTALK_SETUP_FACTOR is 1, a factor other than 1 wanted",
          **{**xwin, "XTALK_WINDOW_SETUP": "1"})
     case("xwin_no_verdict", r"^sce_part\.func\.SS +ERROR +exit 1: no verdict", XTALK_WINDOW_TIMER="false",
