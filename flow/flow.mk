@@ -61,8 +61,18 @@ sce_top_SHIFT    := constraints/sce_top.shift.sdc
 sce_top_CAPTURE  := constraints/sce_top.capture.sdc
 sce_top_ENV       = PART_VIEWS=$(BUILD)/sce_part/views PART_CHAINS=$(BUILD)/sce_part/scan/chains.txt \
                     CAPTURE_SDC=$(sce_top_CAPTURE)
-sce_top_VIEWS    := $(BUILD)/sce_part/views/sce_part.lef $(foreach corner,SS TT FF,$(BUILD)/sce_part/views/sce_part_$(corner).lib \
-                    $(BUILD)/sce_part/views/sce_part_$(corner).latency) $(FLOW_DIR)/common/partition_clocks.tcl
+part_views        = $(BUILD)/sce_part/$(1)/sce_part.lef $(foreach corner,SS TT FF,$(BUILD)/sce_part/$(1)/sce_part_$(corner).lib \
+                    $(BUILD)/sce_part/$(1)/sce_part_$(corner).latency) $(FLOW_DIR)/common/partition_clocks.tcl
+sce_top_VIEWS    := $(call part_views,views)
+
+# The top is laid out up to detailed routing against the partition's views
+# of its routed stage, ahead of the partition's ECO, and takes the final
+# views from its own ECO stage on. Repairs inside the partition then leave
+# the top's layout as it was, and the top's ECO meets what they changed at
+# the partition's pins.
+ROUTE_VIEWS := views_9_detail_route
+sce_top_STAGE_VIEWS = $(if $(filter 10,$(1)),$(sce_top_VIEWS),$(call part_views,$(ROUTE_VIEWS)))
+sce_top_STAGE_ENV   = $(if $(filter 10,$(1)),,PART_VIEWS=$(BUILD)/sce_part/$(ROUTE_VIEWS))
 sce_top_CHAINS   := $(BUILD)/sce_part/scan/chains.txt
 
 level_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -75,11 +85,11 @@ level_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR
 # $(1) level, $(2) stage number, $(3) script below flow/, $(4) further inputs
 define layout_stage
 $(BUILD)/$(1)/pnr/$(call stage_id,$(2)).odb: $(call sums,$(FLOW_DIR)/$(3).tcl $(FLOW_DIR)/$(1)/settings.tcl \
-    $(COMMON_SCRIPTS) $($(1)_SDC) $($(1)_VIEWS) $(4))
+    $(COMMON_SCRIPTS) $($(1)_SDC) $(call $(1)_STAGE_VIEWS,$(2)) $(4))
 	@mkdir -p $$(@D) $(BUILD)/$(1)/logs
 	@echo "layout: $(1) $(notdir $(3))"
 	@start=$$$$(date +%s); \
-	 $(call level_env,$(1)) $$(call pnr_run,$(BUILD)/$(1)/logs/$(call stage_id,$(2)).log,$(FLOW_DIR)/$(3).tcl) \
+	 $(call level_env,$(1)) $(call $(1)_STAGE_ENV,$(2)) $$(call pnr_run,$(BUILD)/$(1)/logs/$(call stage_id,$(2)).log,$(FLOW_DIR)/$(3).tcl) \
 	   || { tail -20 $(BUILD)/$(1)/logs/$(call stage_id,$(2)).log; exit 1; }; \
 	 echo "layout: $(1) $(notdir $(3)) took $$$$(( $$$$(date +%s) - start )) s"
 	@grep -h '^\[$(call stage_id,$(2))\]' $(BUILD)/$(1)/logs/$(call stage_id,$(2)).log || true
@@ -99,7 +109,8 @@ $(eval $(call layout_stage,$(1),4,$(1)/place,$(call stage_file,$(1),3_scan_swap)
 $(eval $(call layout_stage,$(1),5,$(1)/scan_stitch,$(call stage_file,$(1),4_place) $($(1)_CHAINS)))
 $(eval $(call layout_stage,$(1),6,$(1)/detail_place,$(call stage_file,$(1),5_scan_stitch) $($(1)_SCAN)))
 $(eval $(call layout_stage,$(1),7,common/cts,$(call stage_file,$(1),6_detail_place) $($(1)_SCAN) $($(1)_SHIFT) $($(1)_CAPTURE)))
-$(eval $(call layout_stage,$(1),8,common/global_route,$(call stage_file,$(1),7_cts) $($(1)_SCAN) $($(1)_SHIFT) $($(1)_CAPTURE)))
+$(eval $(call layout_stage,$(1),8,common/global_route,$(call stage_file,$(1),7_cts) $($(1)_SCAN) $($(1)_SHIFT) $($(1)_CAPTURE) \
+    $(wildcard $(FLOW_DIR)/$(1)/net_plan.tcl)))
 $(eval $(call layout_stage,$(1),9,common/detail_route,$(call stage_file,$(1),8_global_route) $($(1)_SCAN) $($(1)_SHIFT) $($(1)_CAPTURE)))
 $(eval $(call layout_stage,$(1),10,common/finish,$(call stage_file,$(1),9_detail_route) $($(1)_SCAN) $($(1)_SHIFT) $($(1)_CAPTURE) \
     $(ECO_INPUTS) $(wildcard $(FLOW_DIR)/$(1)/eco.tcl $(FLOW_DIR)/$(1)/eco_settings.tcl)))
@@ -154,6 +165,21 @@ endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call level_view,$(level),$(corner)))))
 $(BUILD)/sce_part/views/sce_part.lef: $(BUILD)/sce_part/views/sce_part_SS.lib ;
+
+# The partition's views of its routed stage, for the top's layout
+define route_view
+$(BUILD)/sce_part/$(ROUTE_VIEWS)/sce_part_$(1).lib: $(call sums,$(FLOW_DIR)/common/views.tcl $(FLOW_DIR)/sce_part/settings.tcl \
+    $(COMMON_SCRIPTS) $(sce_part_SDC)) $(call stage_file,sce_part,9_detail_route)
+	@mkdir -p $$(@D) $(BUILD)/sce_part/logs
+	@echo "layout: sce_part view $(1) of the routed stage"
+	@VIEW_STAGE=9_detail_route VIEW_CORNER=$(1) $(call level_env,sce_part) \
+	   $$(call pnr_run,$(BUILD)/sce_part/logs/route_views_$(1).log,$(FLOW_DIR)/common/views.tcl) \
+	   || { tail -20 $(BUILD)/sce_part/logs/route_views_$(1).log; exit 1; }
+$(BUILD)/sce_part/$(ROUTE_VIEWS)/sce_part_$(1).spef $(BUILD)/sce_part/$(ROUTE_VIEWS)/sce_part_$(1).latency: \
+    $(BUILD)/sce_part/$(ROUTE_VIEWS)/sce_part_$(1).lib ;
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call route_view,$(corner))))
+$(BUILD)/sce_part/$(ROUTE_VIEWS)/sce_part.lef: $(BUILD)/sce_part/$(ROUTE_VIEWS)/sce_part_SS.lib ;
 $(BUILD)/sce_top/views/sce_top.lef: $(BUILD)/sce_top/views/sce_top_SS.lib ;
 
 # Hand-off of each level: GDS, netlist, LEF with the monitor corners open, a

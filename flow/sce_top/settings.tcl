@@ -196,6 +196,11 @@ set branch_tolerance        2.0
 set setup_margin    5.0
 set hold_margin     8.0
 
+# Drivers of the long nets at global routing: least half perimeter (um), um
+# for each unit of drive, most loads. The windowed crosstalk victims of run
+# r42 had edges of 100 to 140 ps at SS behind INVx2 and INVx3.
+set long_net_drive  {30.0 15.0 8}
+
 # Static pins, which the functional mode holds low: freed for one repair of
 # slew on the global routes (global_route.tcl), with a margin for the
 # difference between estimated and extracted wires.
