@@ -56,23 +56,25 @@ def main():
     south_top = min(box[3] for box in boxes if box[1] == bottoms[0])
     left, right = lefts[0], max(box[2] for box in boxes)
     bottom, top = bottoms[0], max(box[3] for box in boxes)
+    # The crossing of the two channels counts with the horizontal one.
     channels = {
-        "horizontal": (left, south_top, right, bottoms[1]),
-        "vertical": (west_right, bottom, lefts[1], top),
+        "horizontal": [(left, south_top, right, bottoms[1])],
+        "vertical": [(west_right, bottom, lefts[1], south_top), (west_right, bottoms[1], lefts[1], top)],
     }
     print(f"channels between {len(boxes)} partitions: horizontal {bottoms[1] - south_top:.3f} um,"
           f" vertical {lefts[1] - west_right:.3f} um")
-    for name, (x1, y1, x2, y2) in channels.items():
+    for name, boxes in channels.items():
         counts = Counter()
         masters = Counter()
         for inst, master, x, y in places:
-            if x1 <= x < x2 and y1 <= y < y2:
+            if any(x1 <= x < x2 and y1 <= y < y2 for x1, y1, x2, y2 in boxes):
                 kind = kind_of(inst, master)
                 counts[kind] += 1
                 if kind in ("logic gate", "register or latch"):
                     masters[master] += 1
         total = sum(counts.values())
-        print(f"{name} channel ({x1:.3f} {y1:.3f} {x2:.3f} {y2:.3f}): {total} cells")
+        extent = " and ".join(f"{x1:.3f} {y1:.3f} {x2:.3f} {y2:.3f}" for x1, y1, x2, y2 in boxes)
+        print(f"{name} channel ({extent}): {total} cells")
         for kind, _ in KINDS + [("clock tree cell", ""), ("logic gate", "")]:
             if counts[kind]:
                 print(f"  {kind:26} {counts[kind]:6d}")
