@@ -9,9 +9,8 @@ Coney-SCE integration notes
 The engine ``sce_top`` is one hard macro of 397.794 x 347.760 um on ASAP7,
 with its four ``sce_part`` partitions and all 28 SRAMs inside. The chip
 places two of them, one per detector. Every figure below comes from run
-r42, the release run of release 1.2, whose routed layouts are run r41's
-byte for byte, and from ``make handoff`` on them, unless a section names
-another run.
+r43, the release run of release 1.3, and from ``make handoff`` on its
+layouts, unless a section names another run.
 
 1 Deliverables
 ==============
@@ -116,20 +115,20 @@ The specification allows 3% static drop per rail at 1.25 times the peak
 load, which is 2.4% at the peak load since drop is linear in current. Of
 that, the engine's budget at the peak load is 2.1% at the top and 0.3% in a
 partition, fed at its own bumps.
-The following table gives sign-off's figures of run r42 at the peak of the
+The following table gives sign-off's figures of run r43 at the peak of the
 workload run at SS.
 
 ==================================  ===========  =================
 Item                                At peak      At 1.25 x peak
 ==================================  ===========  =================
-drop of the top, worst rail         1.604%       2.005%
-drop of a partition, worst rail     0.171%       0.214%
-engine, top plus partition          1.775%       2.219%
-power at SS, whole engine           333.1 mW     416.4 mW
+drop of the top, worst rail         1.617%       2.021%
+drop of a partition, worst rail     0.172%       0.215%
+engine, top plus partition          1.789%       2.236%
+power at SS, whole engine           334.6 mW     418.3 mW
 ==================================  ===========  =================
 
 The chip's package and bump drop comes on top of the engine's and must stay
-within the rest of the 3%, which is 0.78% at 1.25 times the peak. Power and
+within the rest of the 3%, which is 0.76% at 1.25 times the peak. Power and
 drop count the SRAMs at the estimated figures of the specification (5 mW
 for each 2048x39, 4 mW for each 256x128, 2 mW for each 256x64 and 256x32),
 so they are estimates.
@@ -200,21 +199,21 @@ not in it.
 Clock      Corner  Registers  Earliest  Mean      Latest    Skew
                               (ps)      (ps)      (ps)      (ps)
 =========  ======  =========  ========  ========  ========  ========
-core_clk   SS      14,279     424.7     433.7     476.6     51.9
-core_clk   TT      14,279     315.2     334.5     365.3     50.1
-core_clk   FF      14,279     252.7     277.8     301.9     49.2
-fab_clk    SS      94         163.1     164.2     166.6     3.5
-fab_clk    TT      94         125.4     126.2     127.3     1.9
-fab_clk    FF      94         103.6     105.8     107.0     3.4
-tap_tck    SS      118        128.7     129.7     131.6     2.9
-tap_tck    TT      118        95.7      100.8     102.1     6.4
-tap_tck    FF      118        76.8      85.0      86.9      10.1
+core_clk   SS      14,279     429.6     440.8     484.3     54.7
+core_clk   TT      14,279     319.8     340.9     372.1     52.3
+core_clk   FF      14,279     257.0     283.8     308.4     51.4
+fab_clk    SS      94         164.0     165.0     166.2     2.2
+fab_clk    TT      94         124.9     126.9     128.1     3.2
+fab_clk    FF      94         103.3     106.4     107.7     4.4
+tap_tck    SS      118        132.0     132.8     134.0     2.0
+tap_tck    TT      118        97.4      103.3     104.5     7.1
+tap_tck    FF      118        78.1      87.3      89.2      11.1
 =========  ======  =========  ========  ========  ========  ========
 
 These arrivals start from an ideal edge at the clock pin, as the Liberty
 models were written. With the assumed driver of section 8 on the clock pin,
-as the engine's own timing has it, ``core_clk`` arrives 82 ps later at SS
-(mean 515.5 ps, as sign-off and flat timing find it). The arrivals are the
+as the engine's own timing has it, ``core_clk`` arrives 86 ps later at SS
+(mean 526.4 ps; flat timing finds 526.3 ps). The arrivals are the
 same in all four modes. The header of each hand-off SDC file gives both
 sets. The top's views are timed with sign-off's extraction since release
 1.2 (run r42); release 1.1's, from the layout tool's own extraction, which
@@ -232,23 +231,23 @@ tree of their own and then their own trees. The branches are aimed so that
 each partition's registers come at the mean of the top's own. The following
 table gives the mean arrival at each group of registers in flat timing of
 the engine, with the assumed driver on the clock pin, midway between early
-and late (run r42, make flat-timing).
+and late (run r43, make flat-timing).
 
 =================  =========  ===========  ============  ===========  ============
 Registers          Count      SS (ps)      SS offset     FF (ps)      FF offset
 =================  =========  ===========  ============  ===========  ============
-top's own          14,279     515.5        0.0           307.8        0.0
-``u_part0``        8,686      511.9        -3.6          298.9        -8.9
-``u_part1``        8,686      512.9        -2.6          298.4        -9.4
-``u_part2``        8,686      514.7        -0.8          301.7        -6.1
-``u_part3``        8,686      513.4        -2.0          300.3        -7.5
-all                49,023     513.9        -1.6          302.2        -5.7
+top's own          14,279     526.3        0.0           315.2        0.0
+``u_part0``        8,686      519.1        -7.2          302.7        -12.5
+``u_part1``        8,686      521.3        -5.0          303.3        -11.9
+``u_part2``        8,686      528.6        +2.3          311.5        -3.7
+``u_part3``        8,686      530.8        +4.5          308.1        -7.1
+all                49,023     525.3        -1.0          309.0        -6.2
 =================  =========  ===========  ============  ===========  ============
 
 The hand-off SDC counts the port budgets from the top's own registers, as
 the engine's sign-off does. Flat timing over all registers, whose mean lies
-1.6 ps earlier at SS and 5.7 ps earlier at FF, meets setup by 11.0 ps and
-hold by 4.6 ps in all four modes (section 12).
+1.0 ps earlier at SS and 6.2 ps earlier at FF, meets setup by 8.1 ps and
+hold by 3.8 ps in all four modes (section 12).
 
 7 Resets
 ========
@@ -376,7 +375,7 @@ A run goes as follows, with ``scan_mode`` low and both clocks running:
 
 March C- takes about 20,500 ``core_clk`` cycles, bound by the top's 2048-word
 macros. Started and read through the TAP, the routed netlists passed on all
-28 macros in 21,985 ``core_clk`` cycles (``make netlist-bist``, run r42).
+28 macros in 21,985 ``core_clk`` cycles (``make netlist-bist``, run r43).
 A run flushes the datapath as a core reset does and leaves the tables and
 kernels at zero, so they must be loaded again before the next view.
 
@@ -390,7 +389,7 @@ bumps against one grid, gives each its own ports (resets and test mode pins
 shared), and times the pair in every mode at SS and FF with the hand-off
 Liberty models and SDC. The run record (Run r39: integration trial of the
 hand-off) gives its faults, fixes and checks, and the figures below come
-from run r42.
+from run r43.
 
 The following table gives the worst slack of the pair in each mode and
 corner. Only the ports' paths are timed here, since the models hold the
@@ -399,14 +398,14 @@ engine's internal paths.
 =========  ======  ==============  =============
 Mode       Corner  Setup (ps)      Hold (ps)
 =========  ======  ==============  =============
-func       SS      +20.8           +16.7
-func       FF      +127.2          +9.4
-shift      SS      +1,788.5        +16.7
-shift      FF      +1,897.2        +9.4
-capture    SS      +20.8           +16.7
-capture    FF      +127.2          +9.4
-bist       SS      +20.8           +16.7
-bist       FF      +127.2          +9.4
+func       SS      +14.8           +6.0
+func       FF      +117.5          +7.7
+shift      SS      +1,795.8        +6.0
+shift      FF      +1,901.1        +7.7
+capture    SS      +14.8           +6.0
+capture    FF      +117.5          +7.7
+bist       SS      +14.8           +6.0
+bist       FF      +117.5          +7.7
 =========  ======  ==============  =============
 
 Every pin of both copies lies on the chip's tracks, and every bump of both
@@ -418,48 +417,53 @@ and cells (17 in func, capture and bist, 5 in shift) were left out, and the
 12 Not analysed and estimates
 =============================
 
-* Crosstalk delay is analysed with timing windows, and misses
-  (``make crosstalk``, run r42, whose layouts are r41's). Each coupling
-  capacitance of sign-off's extraction counts twice at SS for setup and
-  not at all at FF for hold where the timing windows of its two nets meet,
-  and once where they do not or one net never switches. The following
-  table gives the worst slack over the four modes, nominal, windowed, and
-  the window-free bound of release 1.1 (every coupling twice, or none).
+* Crosstalk delay is analysed with timing windows (``make crosstalk``,
+  run r43). Each coupling capacitance of sign-off's extraction counts twice
+  at SS for setup and not at all at FF for hold where the timing windows of
+  its two nets meet, and once where they do not or one net never switches.
+  The following table gives the worst slack over the four modes, nominal,
+  windowed, and the window-free bound (every coupling twice, or none).
 
   ==========  =========  =========  =========  =========  =========  =========
   Level       Setup,     Setup,     Setup,     Hold,      Hold,      Hold,
               nominal    windowed   bound      nominal    windowed   bound
               (ps)       (ps)       (ps)       (ps)       (ps)       (ps)
   ==========  =========  =========  =========  =========  =========  =========
-  sce_part    +23.7      -30.7      -26.0      +12.3      -1.6       -1.4
-  sce_top     +7.7       -109.6     -122.4     +8.0       -11.6      -15.1
-  flat        +10.1      -113.5     -122.4     +4.4       -26.8      -22.6
+  sce_part    +30.9      +6.5       +6.9       +10.9      +1.3       +2.2
+  sce_top     +6.0       -60.4      -85.9      +8.8       -3.3       -1.5
+  flat        +7.1       -95.9      -101.8     +3.6       -13.2      -9.5
   ==========  =========  =========  =========  =========  =========  =========
 
   The nominal figures are the windowed check's own, in the layout tool's
   timer; sign-off's own figures stand in the README's table of targets.
 
-  The windows meet for 92 to 95% of the coupling. The worst victims are the
-  top's long nets on M4 to M7 (30 to 100 um), which run in bundles beside
-  each other with 3 to 8 fF of coupling each and edges of up to 140 ps at
-  SS. Three attempts to close it in the layout are recorded ("Runs a1 to a7
-  and r42"); the miss stands listed as ``crosstalk-windows``. Noise
-  (glitches) is not analysed.
+  The partition meets the windowed check, and the top and flat timing miss
+  it (release 1.2: -109.6 and -113.5 ps setup, -11.6 and -26.8 ps hold).
+  At the top the worst victims are the horizontal channel's M6 nets of 60
+  to 100 um between the repeater islands, with 4 to 8.5 fF to one
+  neighbour, on paths between the logic column and the east strip. In flat
+  timing the worst paths run from the east strip into ``u_part1``
+  (``u_east.east_krn_addr[9]`` to ``u_part1/u_kernel.mem_addr[7]``, +89.6 ps
+  nominal, -95.8 ps windowed), where short top nets at the partition's
+  pins (5 to 26 um) gain up to 72 ps, with the partition's wires behind the
+  pins in their load. The attempts to close it are recorded
+  ("Runs p1, b1 to b15 and r43: signal integrity"), and the misses stand
+  listed as ``crosstalk-windows``. Noise (glitches) is not analysed.
 
   The figures hold for the engine alone. The chip must keep its own wires
   off the engine's outline on every layer, as the abstract obstructs it,
   run the wires to the engine's pins across the edge rather than along it,
   and keep its wires in a monitor corner at least 1 um from the corner's
   edges, since no neighbour outside the engine is counted. The top's wires
-  that cross a partition on M7 (two nets of 25 um in r41) carry a bound of
+  that cross a partition on M7 carry a bound of
   0.064 fF a um for the coupling to the partition's wires under them, which
   neither level's extraction sees.
 * The SRAM timing views are typical only. Paths through the SRAMs carry a
   10% derate in their place, and SRAM power comes from the specification's
   estimates, so both are estimates.
-* Flat timing of the engine over all its registers meets setup by 11.0 ps
-  at SS and hold by 4.6 ps at FF in all four modes (run r42). Balanced at
-  SS, the partitions' registers come 6.1 to 9.4 ps before the top's own at
+* Flat timing of the engine over all its registers meets setup by 8.1 ps
+  at SS and hold by 3.8 ps at FF in all four modes (run r43). Balanced at
+  SS, the partitions' registers come 3.7 to 12.5 ps before the top's own at
   FF (section 6).
 * The partition's timing models were written from its functional
   constraints alone, which the top's layout and sign-off were built on. The

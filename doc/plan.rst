@@ -438,9 +438,17 @@ The partition starts at 62% utilization and measures 119.0 x 166.9 um
 because at 62% the clock tree found no room for its leaf buffers beside the
 unit fences, and registers then saw slews near 100 ps with no room left for
 hold cells. The die is 397.8 x 347.8 um. The partitions sit 2 x 2 in the
-middle with plain 12 um channels between them, which hold no rows. Some 510
-signals and the scan enable cross between the strips through the
-horizontal channel.
+middle with 12 um channels between them. Some 510 signals and the scan
+enable cross between the strips through the horizontal channel. The
+vertical channel holds no cells. The horizontal one keeps five small
+islands of rows for repeaters, each as wide as the shortest row that takes
+a tap (14 um) and 11.9 um high, at 25, 40, 55, 70 and 85% of its length.
+With no rows at all, the clock trunk to the east strip went unbuffered, and
+repair buffers legalized all along the channel had congested its west
+mouth. In release 1.3 (run r43, ``make channel-cells``) the islands hold
+743 inverters, 217 buffers and 13 clock tree cells, 280 taps and one
+AND2x6 that setup repair rebuilt there from a repeater and the gate behind
+it.
 
 The following table gives the strip widths of the layout.
 

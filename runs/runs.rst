@@ -537,6 +537,176 @@ of the runs that decided something follow the table.
      - -
      - 0
      - 9,917.8
+   * - p1
+     - sce_part
+     - -
+     - routed, windowed ECO, filled
+     - +26.4
+     - 0.00
+     - +11.1
+     - -
+     - 0
+     - -
+   * - b1
+     - sce_top
+     - -
+     - routed, ECO stage, filled
+     - -17.6
+     - -0.17
+     - +4.6
+     - -
+     - 0
+     - -
+   * - b2
+     - sce_top
+     - -
+     - routed, ECO stage, filled
+     - -73.2
+     - -0.56
+     - +8.4
+     - -
+     - 0
+     - -
+   * - b3
+     - sce_top
+     - -
+     - global route, stopped
+     - -194.3
+     - -50.82
+     - -
+     - -
+     - -
+     - -
+   * - b3'
+     - sce_top
+     - -
+     - global route, stopped
+     - -146.5
+     - -13.17
+     - +7.0
+     - -
+     - -
+     - -
+   * - b4
+     - sce_top
+     - -
+     - routed, ECO stage, filled
+     - -36.0
+     - -4.18
+     - +8.0
+     - -
+     - 0
+     - -
+   * - b5
+     - both
+     - -
+     - routed, ECO stage, filled
+     - -14.8
+     - -0.01
+     - +11.7
+     - -
+     - 0
+     - -
+   * - b6
+     - sce_top
+     - -
+     - routed, ECO stage, filled
+     - +6.0
+     - 0.00
+     - +8.0
+     - -
+     - 0
+     - -
+   * - b7
+     - sce_top
+     - -
+     - routed, ECO stage, filled
+     - +7.3
+     - 0.00
+     - +8.1
+     - -
+     - 0
+     - -
+   * - b8
+     - sce_top
+     - -
+     - routed, ECO stage, filled
+     - +8.0
+     - 0.00
+     - +8.1
+     - -
+     - 0
+     - -
+   * - b9
+     - sce_top
+     - -
+     - routed, ECO stage, filled
+     - -13.3
+     - -0.02
+     - +2.3
+     - -
+     - 0
+     - -
+   * - b10
+     - both
+     - -
+     - routed, ECO stage, filled
+     - +7.3
+     - 0.00
+     - +8.1
+     - -
+     - 0
+     - -
+   * - b11
+     - sce_top
+     - -
+     - routed, ECO stage, filled
+     - +5.1
+     - 0.00
+     - +8.1
+     - -
+     - 0
+     - -
+   * - b12
+     - sce_top
+     - -
+     - routed, ECO stage, filled
+     - +4.9
+     - 0.00
+     - +8.9
+     - -
+     - 0
+     - -
+   * - b13
+     - sce_top
+     - -
+     - routed, ECO stage, filled
+     - +2.1
+     - 0.00
+     - +8.1
+     - -
+     - 0
+     - -
+   * - b15
+     - sce_top
+     - -
+     - routed, ECO stage, filled
+     - +3.1
+     - 0.00
+     - +8.3
+     - -
+     - 0
+     - -
+   * - r43
+     - both
+     - 4605d9d
+     - routed, GDS, whole sign-off, release bars, hand-off
+     - +4.9
+     - 0.00
+     - +8.9
+     - -
+     - 0
+     - 9,942.8
 
 Hold, overflow and DRC count are empty until the clock tree and routing have
 run. From run 16 on, slack and hold are the flow's own figures at its last
@@ -582,3 +752,15 @@ stopped). Run r42 is the release run of release 1.2: ``make signoff
 SIGNOFF_FLAGS=--record`` from a clean checkout of 8021ecb with an empty
 build folder (5,169 s), then ``make release-bars`` on the same build
 (2,057 s). Its final DEFs are byte for byte r41's.
+
+Runs p1 and b1 to b15 tried to close the windowed crosstalk check at its
+causes (record "Runs p1, b1 to b15 and r43: signal integrity"), from copies
+of the flow in build folders seeded with r42's, at 4 threads; the flow
+copies were not kept, so the commit is left blank. Run p1 is the
+partition's ECO stage under windowed coupling, and b5 and b10 lay out the
+top around p1's partition; the other rows give the top with r42's
+partition, the flow's own figures after the ECO stage, or at global
+routing where a run was stopped. Run r43 is the release run of release
+1.3: ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
+4605d9d with an empty build folder (5,330 s), then ``make
+release-bars`` on the same build (2,019 s).

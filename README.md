@@ -12,25 +12,29 @@ an IEEE 1149.1 TAP.
 
 ## Status
 
-**Release 1.2** (code commit `8021ecb`, release commit `c390615`; see
-the table of releases).
+**Release 1.3** (code commit `4605d9d`, release commit "Release 1.3", the commit that first holds this line;
+see the table of releases).
 Both levels are built at full size (all 28 SRAMs) from RTL to a routed,
 filled layout and GDS, and the whole sign-off has been run on each in all
 four modes by one `make signoff SIGNOFF_FLAGS=--record` from a clean
-checkout of commit `8021ecb` with an empty build folder (run r42,
-5,169 s, RTL frozen at `c92ec94`), followed by `make release-bars` on
-the same build (2,057 s). **The partition `sce_part` (29 checks) and
-the top `sce_top` (30 checks) are signed off: SIGNOFF PASS at both
-levels, with the `[frozen]` check of the ECO stage, and both pass the
-release bars of `signoff run --release` (30 and 31 checks).** Both
-levels' final layouts are those of release 1.1 (run r41), byte for byte.
-Crosstalk is now analysed with timing windows (`make crosstalk`, in `make
-signoff`): it misses at both levels and in flat timing, and stands listed
-as `crosstalk-windows` with three recorded attempts to close it (see the
-open items). The window-free bound of release 1.1 stays listed as
-`crosstalk-bound`. Every other own sign-off script of run r42 passes.
-runs/runs.rst has the table of runs, and runs/signoff.csv the recorded
-figures.
+checkout of commit `4605d9d` with an empty build folder (run r43,
+5,330 s, RTL frozen at `c92ec94`), followed by `make release-bars`
+on the same build (2,019 s). **The partition `sce_part` (29 checks) and the top `sce_top` (30
+checks) are signed off: SIGNOFF PASS at both levels, with the `[frozen]`
+check of the ECO stage, and both pass the release bars of `signoff run
+--release` (30 and 31 checks).** The partition's layout is new (its ECO
+repairs under windowed coupling), and so is the top's from global routing
+on.
+The windowed crosstalk check (`make crosstalk`, own check) now passes in
+the partition in all four modes, and misses at the top and in flat timing
+by less than before: setup at SS -60.4 ps at the top and
+-95.9 ps in flat timing (release 1.2: -109.6 and -113.5 ps), hold
+at FF -3.3 and -13.2 ps (-11.6 and -26.8 ps). The misses
+stand listed as `crosstalk-windows`, with the attempts in the record
+"Runs p1, b1 to b15 and r43: signal integrity"; the window-free bound
+stays listed as `crosstalk-bound`. Every other own sign-off script of run
+r43 passes. runs/runs.rst has the table of runs, and runs/signoff.csv the
+recorded figures.
 
 ## Releases
 
@@ -43,41 +47,44 @@ folder; the release commit adds only documents and the run's records.
 | 1.0 | `75e1cc9` | `2d1e2c3` | r39: `make signoff` and `make release-bars` (r40 repeated it from `2d1e2c3` with the same results) | 2026-12-24 | SIGNOFF PASS at both levels, release bars passed |
 | 1.1 | `a6239a3` | `8b99fd3` | r41: `make signoff` and `make release-bars` | 2026-12-25 | SIGNOFF PASS at both levels with `[frozen]`, release bars passed |
 | 1.2 | `8021ecb` | `c390615` | r42: `make signoff` and `make release-bars` | 2026-12-25 | SIGNOFF PASS at both levels with `[frozen]`, release bars passed |
+| 1.3 | `4605d9d` | "Release 1.3" (the commit that first holds this row) | r43: `make signoff` and `make release-bars` | 2026-12-25 | SIGNOFF PASS at both levels with `[frozen]`, release bars passed |
 
-## Changes since release 1.1
+## Changes since release 1.2
 
-The RTL, the locked limits and both levels' layouts are unchanged. The
-following table gives each change and what it gained (run r42).
+The RTL and the locked limits are unchanged. The following table gives each
+change and what it gained (run r43 unless another run is named).
 
 | Change | Gain |
 |---|---|
-| Crosstalk delay with timing windows: each level and the flat engine, all four modes, SS setup and FF hold, from sign-off's extraction, with the victims' lengths, layers and largest neighbours (`make crosstalk`, in `make signoff`) | what the layout really gives instead of a bound: setup at SS -30.7, -109.6 and -113.5 ps (partition, top, flat), hold at FF -1.6, -11.6 and -26.8 ps, against the bound's -26.0, -122.4 and -122.4, -1.4, -15.1 and -22.6 ps; seen to fail on eleven faulty inputs |
-| The top's hand-off views are timed with sign-off's extraction (the layout tool's own ignores the cut resistances that sign-off uses) | the hand-off's latency tables and SDC headers put the top's mean arrival at SS at 515.5 ps, where sign-off and flat timing find 515.5 ps (release 1.1: 507.2); the integration trial, timed from these views, meets by +20.8 ps setup and +9.4 ps hold (r41: +17.9 and +10.4) |
-| The ECO stage can repair under windowed coupling, in rounds (a level's ECO settings name the factors, margins and rounds), and extracts with every coupling capacitor kept | closed the partition in run a4 (+6.5 ps setup, +1.3 ps hold windowed, on sign-off's extraction); off in the release, since the top laid out anew around that partition failed sign-off, and at the top the rounds gained windowed slack only by giving nominal setup away (record "Runs a1 to a7 and r42") |
-| The own timing checks share their settings, inputs and libraries (`scripts/timing_common.tcl`) | flat timing and the crosstalk bound give the same figures as in run r41 from one copy of that code |
+| The windowed check writes the crosstalk of every net on its worst paths, and sorts the nets into classes (streams, channel, column, east strip, partition layers, clock tree) with count, total, worst and share of the loss (`scripts/crosstalk_classes.py`) | each attempt is judged by class: at the top in r42, the channel held 45% of the setup loss at SS and the column's vertical runs 46%, and the input streams 67% of the hold loss at FF |
+| The partition's ECO stage repairs setup and hold under windowed coupling | the partition meets the windowed check in all four modes (+6.5 ps setup at SS, +1.3 ps hold at FF; r42: -30.7 and -1.6) |
+| The top is laid out up to detailed routing against the partition's views of its routed stage, ahead of the partition's ECO, and takes the final views from its own ECO stage on | the partition's repairs no longer lay the top out anew: with them, the top's layout came out as before (run b10, byte for byte) and its timing moved by 0.3 ps at most, where tops laid out anew had spread by 16 to 33 ps |
+| At the top's global routing, twice the spacing on M3 to M7 for the logic column's nets of 30 um or more, and on M2 to M7 for the stream port nets (`flow/sce_top/net_plan.tcl`) | the column's crosstalk at SS fell by about three quarters (run b6), and the streams' at FF from 1,337 to 740 ps |
+| At the top's global routing, the driver of every net of 30 um or more with at most 8 loads gets a unit of drive for each 15 um | the channel's crosstalk at SS fell from 1,186 to 177 ps (run b8); with the spacing rules, windowed setup -60.4 ps and hold -3.3 ps at the top (r42: -109.6 and -11.6) |
+| `make channel-cells` lists the cells in the channels between the partitions by kind | the record of what the channels hold (see the table of targets) |
 
 ## Targets
 
 The following table gives every target of the specification with its figure
-from run r42 (the layouts of r41, byte for byte, and the same figures). Slack is sign-off's, at SS with 5% OCV for setup and at every
+from run r43. Slack is sign-off's, at SS with 5% OCV for setup and at every
 corner for hold, over the four modes.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Core clock at SS, 0.63 V, 100 C, OCV 5% | 1.48 GHz (0.675 ns), setup met | partition +24.2 ps, top +7.5 ps, flat +11.0 ps |
-| Hold, every corner | met | partition +12.3 ps, top +8.0 ps, flat +4.6 ps |
+| Core clock at SS, 0.63 V, 100 C, OCV 5% | 1.48 GHz (0.675 ns), setup met | partition +30.9 ps, top +5.2 ps, flat +8.1 ps |
+| Hold, every corner | met | partition +10.9 ps, top +8.6 ps, flat +3.8 ps |
 | Fabric, TCK, shift, capture, BIST | 400 MHz, 50 MHz, 200 MHz shift, capture and BIST at core speed | all four modes timed and met at both levels |
 | Clock uncertainty | setup 20 ps, hold 8 ps | set in every mode; sign-off's sdc check passes |
 | Port budgets | detector 50%, replay 45%, output 40%, AHB-Lite 50%, TAP 40% | as stated in the constraints; sign-off's sdc check passes |
-| SLVT share | at most 32% of cells | partition 12.3%, top 10.2% (`make check-layout`) |
+| SLVT share | at most 32% of cells | partition 15.0%, top 8.9% (`make check-layout`) |
 | Partition outline | rectangular, 1.4:1, 62% starting utilization | 119.0 x 166.9 um (1.402:1), 62.0% |
 | Outline goal (RTL freeze) | partition 19,900 um2, top 138,400 um2 | 19,859 um2, 138,337 um2 |
-| Channels between partitions | plain, at most 12 um | 12.0 um, no rows |
-| Static IR drop | 3% per rail at 1.25 x peak, so 2.4% at peak: top 2.1%, partition 0.3% | partition 0.171%, top 1.604%, sum 1.775% (`make ir-sum`) |
+| Channels between partitions | plain, at most 12 um | 11.87 um (horizontal) and 11.99 um (vertical), the site and row grid's steps under 12 um. The vertical channel holds no cells. The horizontal one keeps five islands of rows (14.3 x 11.9 um) for repeaters: 743 inverters, 217 buffers, 13 clock tree cells, 280 taps and one AND2x6 that setup repair rebuilt there (`make channel-cells`). Plain in the sense of no logic of the units, no macros and no straps of their own: repeaters of the wires that cross a channel are usual there; the one rebuilt gate is not a repeater, so the horizontal channel is not strictly plain (open items) |
+| Static IR drop | 3% per rail at 1.25 x peak, so 2.4% at peak: top 2.1%, partition 0.3% | partition 0.172%, top 1.617%, sum 1.789% (`make ir-sum`) |
 | Scan chains | 16 per level, each within 3% of its level's mean | partition 542 to 543 flops (mean 542.6, spread 0.2%); top's own 896 to 899 (mean 897.9, spread 0.3%) |
 | Lockup latches | one at each crossing of a clock domain or partition | 96 crossings at the top (16 of them between clock domains), each with one DLLx1; none inside the partition |
-| Port skew | port registers within 5% of the period of the mean arrival (33.75 ps) | partition 6.7 ps, top 23.0 ps |
-| Placed cells | about 300,000 and 28 SRAMs | 264,233: 51,180 in each partition and 59,513 at the top; 28 SRAMs (five in each partition, eight at the top) |
+| Port skew | port registers within 5% of the period of the mean arrival (33.75 ps) | partition 6.7 ps, top 25.0 ps |
+| Placed cells | about 300,000 and 28 SRAMs | 269,958: 52,513 in each partition and 59,906 at the top; 28 SRAMs (five in each partition, eight at the top) |
 | Synthesized cells | partition ceiling 132,000, top 70,000 | 47,432 and 49,429 |
 | Throughput | at most 77,083 cycles a view (4,800 views in 0.25 s) | 45,659 cycles at three passes (`+test=workload`) |
 | BIST | all 28 SRAMs through the TAP, under 50,000 core cycles | pass in 21,985 cycles on the routed netlists of both levels (`make netlist-bist`) |
@@ -85,43 +92,52 @@ corner for hold, over the four modes.
 
 ## Open items and weaknesses
 
-- Crosstalk with timing windows (`make crosstalk`, own check) misses, listed
-  as `crosstalk-windows`: setup at SS by 30.7 ps in the partition, 109.6 ps
-  at the top and 113.5 ps in flat timing, hold at FF by 1.6, 11.6 and
-  26.8 ps (run r42). Three attempts missed (record "Runs a1 to a7 and
-  r42"): repairs of the routed layout under windowed coupling closed the
-  partition, but the top laid out anew around it failed sign-off hold by
-  1.8 ps and flat setup by 18.2 ps, and at the top the same repairs, in
-  rounds, reached -22.0 ps windowed at best (the flow's figure) with
-  nominal setup at -0.9 ps, and did not converge; twice the
-  spacing for long nets broke the partition's timing at global route; a
-  70 ps limit on data edges at the top did not fit. The worst victims are
-  the top's long M4 to M7 nets, in bundles, with slow edges at SS. The
-  layout tool's own crosstalk terms could not serve (tools/README.rst,
-  section 6). Noise (glitches) is not analysed.
-- The window-free crosstalk bound of release 1.1 misses as before (setup
-  -26.0, -122.4 and -122.4 ps; hold -1.4, -15.1 and -22.6 ps in the
-  partition, at the top and in flat timing, run r42), listed as
-  `crosstalk-bound`.
-- The top's nominal closure does not survive a change of the partition:
-  the layouts of runs a1, a4 and a5, each with a changed partition, came
-  out 16 to 26 ps short of r41's at the tree or in flat timing.
-- Balanced at SS, the partitions' registers come 6.1 to 9.4 ps before the
-  top's at FF in flat timing, since the top's tree and the branches scale
-  differently between corners. Flat timing still meets hold there by
-  4.6 ps.
+- Crosstalk with timing windows (`make crosstalk`, own check) misses at the
+  top and in flat timing, listed as `crosstalk-windows`: setup at SS by
+  60.4 ps at the top and 95.9 ps in flat timing, hold
+  at FF by 3.3 and 13.2 ps (run r43). The partition
+  meets it. Of the attempts at the top's causes (record "Runs p1, b1 to
+  b15 and r43: signal integrity"), wire capacitance priced for coupling
+  before routing, repeaters at fixed intervals and the layout tool's own
+  rule for late nets lost nominal timing; a spacing rule for the column's
+  long nets and stronger drivers for long nets, with a spacing rule for the
+  stream ports, are in the release. What limits it: the horizontal
+  channel's M6 nets of 60 to 100 um between the repeater islands, with 4 to
+  8.5 fF to one neighbour and no tracks left for a spacing rule, on paths
+  between the column and the east strip, and at FF the `det_data` buffer
+  chains of 80 to 85 um into `u_bin`. Noise (glitches) is not analysed.
+- The window-free crosstalk bound misses at the top and in flat timing
+  (setup -85.9 and -101.8 ps, hold -1.5 and -9.5 ps, run r43), listed as
+  `crosstalk-bound`. The partition now meets it (+6.9 and +2.2 ps).
+- The horizontal channel between the partitions keeps five islands of rows
+  for repeaters (see the table of targets). In run r43 they hold, besides
+  repeaters, clock tree cells and taps, one AND2x6 (`remap13590`) that setup
+  repair rebuilt from a repeater and the gate behind it, so the channel is
+  not strictly plain. The flow does not keep repair's new logic out of the
+  islands.
+- The top's layout rests on the partition's views of its routed stage. A
+  change of the partition before its ECO stage (its netlist, floorplan or
+  routing) still lays the top out anew, and tops laid out anew have spread
+  by 16 to 33 ps in setup and 10 ps in hold (record, section 4), more than
+  the top's margins of 5 and 8 ps; such a top must be signed off again.
+- Balanced at SS, the partitions' registers come 3.7 to 12.5 ps before the
+  top's at FF in flat timing (run r43), since the top's tree and the
+  branches scale differently between corners. Flat timing still meets hold
+  there by 3.8 ps.
+- Windows come from nominal timing in one pass and are not widened by the
+  delay that crosstalk adds. In flat timing the worst windowed paths run
+  into `u_part1`, where short top nets at the partition's pins load the
+  partition's wires behind them, which neither level's own check sees.
 - The ECO stage makes one round of repairs, and its retry when the router
   stops on a pin without an access point has not yet been triggered, so it
   is untested. Its trim of the partition branches can only
   slow a branch (a slower threshold voltage flavour keeps the wires); in run
   r41 it changed nothing at either level.
 - The partition's views are timed with the flow's own extraction, which
-  ignores sign-off's cut resistances. They feed the top's layout, which a
-  change of them lays out anew (see above), so they stay as in release
-  1.1 (their mean clock arrival lies within 0.4 ps of sign-off's
-  extraction's); the top's hand-off views use sign-off's extraction. The flow's
-  figures at both levels stay a little off sign-off's for the same reason
-  (r41's top: +7.3 ps against sign-off's +7.5 ps).
+  ignores sign-off's cut resistances (their mean clock arrival lies within
+  0.4 ps of sign-off's extraction's); the top's hand-off views use
+  sign-off's extraction. The flow's figures at both levels stay a little
+  off sign-off's for the same reason.
 - Mutants: nine survivors of the last draw (four in the partition, five at
   the top) change no output under any stimulus that the interface allows;
   the testbench READMEs give each with its reason. Two of them show only at
@@ -185,7 +201,7 @@ functional mode and in capture mode, the hand-off views and the integration
 trial. `make release-bars` then runs `signoff run --release` on both levels
 over the same build. The `signoff` command is the project's sign-off, and
 only its verdict SIGNOFF PASS counts as signed off. runs/signoff_sce_part.txt
-and runs/signoff_sce_top.txt hold the excerpts of run r42, including its
+and runs/signoff_sce_top.txt hold the excerpts of run r43, including its
 release bars, and runs/signoff.csv its recorded figures. The own checks'
 faulty inputs run with `make -f scripts/checks.mk checks-test` (the
 crosstalk cases alone with `CHECKS_ONLY=crosstalk` on a routed build), and
@@ -198,7 +214,11 @@ own edits (the top's trims the partition branches), repairs slew, setup and
 hold only where a limit or margin is missed, legalizes only new and resized
 cells, reroutes only the nets it touched, fills, and writes the final
 database and views. A level's ECO settings may ask for repairs under
-windowed coupling and for several rounds; the release uses neither. Sign-off's
+windowed coupling and for several rounds: the partition's repair under
+windowed coupling in one round, and the top's ECO makes its usual repairs.
+The top is laid out up to detailed routing against the partition's views
+of its routed stage (`build/sce_part/views_9_detail_route`), and takes the
+final views from its ECO stage on. Sign-off's
 `[frozen]` section names the routed DEF that the stage starts from and
 keeps ports, logic, pins, pin order and outline.
 
@@ -217,10 +237,10 @@ holds the partition's abstract and models, which its netlist instantiates.
 The [Coney-SCE integration notes](doc/integration.rst) are the engine's datasheet for the
 chip team, and `make integration-trial` places and times two engines from
 the top's hand-off alone (run record "Run r39: integration trial of the
-hand-off"). In run r42 an
+hand-off"). In run r43 an
 upright and a mirrored engine kept every pin on the kit's tracks and every
 bump on one 50 um grid, and the pair met timing in all four modes at SS and
-FF with the hand-off models and SDC (worst +20.8 ps setup, +9.4 ps hold).
+FF with the hand-off models and SDC (worst +14.8 ps setup, +6.0 ps hold).
 
 ## Layout of the repository
 
