@@ -12,7 +12,7 @@ an IEEE 1149.1 TAP.
 
 ## Status
 
-**Release 1.3** (code commit `4605d9d`, release commit "Release 1.3", the commit that first holds this line;
+**Release 1.3** (code commit `4605d9d`, release commit `80a8309`;
 see the table of releases).
 Both levels are built at full size (all 28 SRAMs) from RTL to a routed,
 filled layout and GDS, and the whole sign-off has been run on each in all
@@ -47,7 +47,7 @@ folder; the release commit adds only documents and the run's records.
 | 1.0 | `75e1cc9` | `2d1e2c3` | r39: `make signoff` and `make release-bars` (r40 repeated it from `2d1e2c3` with the same results) | 2026-12-24 | SIGNOFF PASS at both levels, release bars passed |
 | 1.1 | `a6239a3` | `8b99fd3` | r41: `make signoff` and `make release-bars` | 2026-12-25 | SIGNOFF PASS at both levels with `[frozen]`, release bars passed |
 | 1.2 | `8021ecb` | `c390615` | r42: `make signoff` and `make release-bars` | 2026-12-25 | SIGNOFF PASS at both levels with `[frozen]`, release bars passed |
-| 1.3 | `4605d9d` | "Release 1.3" (the commit that first holds this row) | r43: `make signoff` and `make release-bars` | 2026-12-25 | SIGNOFF PASS at both levels with `[frozen]`, release bars passed |
+| 1.3 | `4605d9d` | `80a8309` | r43: `make signoff` and `make release-bars` | 2026-12-25 | SIGNOFF PASS at both levels with `[frozen]`, release bars passed |
 
 ## Changes since release 1.2
 
@@ -130,9 +130,9 @@ corner for hold, over the four modes.
   partition's wires behind them, which neither level's own check sees.
 - The ECO stage makes one round of repairs, and its retry when the router
   stops on a pin without an access point has not yet been triggered, so it
-  is untested. Its trim of the partition branches can only
-  slow a branch (a slower threshold voltage flavour keeps the wires); in run
-  r41 it changed nothing at either level.
+  is untested. Its trim of the partition branches can only slow a branch (a
+  slower threshold voltage flavour keeps the wires); in run r43 it resized
+  one cell at the top, with the partition's final views.
 - The partition's views are timed with the flow's own extraction, which
   ignores sign-off's cut resistances (their mean clock arrival lies within
   0.4 ps of sign-off's extraction's); the top's hand-off views use
@@ -158,27 +158,27 @@ corner for hold, over the four modes.
 
 `make ci` (run by `.ci/run`) checks what every landing must keep. The
 following table gives its steps and their times in the run of `.ci/run` from
-a clean clone of commit `c390615`, the release commit of release 1.2, with
+a clean clone of commit `80a8309`, the release commit of release 1.3, with
 an empty `HOME` and an empty build folder, which passed all 15 steps in
-1,366 s (23 minutes).
+1,659 s (28 minutes).
 
 | Lane | Step | What it runs | Time (s) |
 |---|---|---|---|
-| main | `synth` | synthesis of both levels | 20 |
-| main | `eqcheck` | equivalence of each synthesized netlist with its RTL | 29 |
-| main | `layout` | both levels at full size to GDS, through detailed routing and the ECO stage, with the partition's views | 1,032 |
-| main | `ci-early-part` | `signoff run --early` on the placed partition | 83 |
-| main | `ci-early-top` | `signoff run --early` on the placed top | 114 |
-| main | `check-floorplan` | floorplan and scan chain check of both placed levels | 20 |
-| main | `flow-gate` | placed and routed reports against the flow's bars and signoff/pending | 7 |
+| main | `synth` | synthesis of both levels | 19 |
+| main | `eqcheck` | equivalence of each synthesized netlist with its RTL | 27 |
+| main | `layout` | both levels at full size to GDS, through detailed routing and the ECO stage, with the partition's views of its routed stage and its final views | 1,325 |
+| main | `ci-early-part` | `signoff run --early` on the placed partition | 93 |
+| main | `ci-early-top` | `signoff run --early` on the placed top | 111 |
+| main | `check-floorplan` | floorplan and scan chain check of both placed levels | 18 |
+| main | `flow-gate` | placed and routed reports against the flow's bars and signoff/pending | 9 |
 | main | `scan-flush` | every chain and channel shifted through the routed netlists | 13 |
-| main | `eqcheck-final` | equivalence of the last netlist of the flow with the RTL, both levels | 28 |
-| side | `model-test` | reference model self-checks | 12 |
-| side | `unit` | unit benches | 9 |
+| main | `eqcheck-final` | equivalence of the last netlist of the flow with the RTL, both levels | 27 |
+| side | `model-test` | reference model self-checks | 11 |
+| side | `unit` | unit benches | 8 |
 | side | `ci-bench-part` | `signoff run --only lock,design,bench,coverage,mutants`, partition | 100 |
-| side | `ci-bench-top` | the same at the top | 426 |
-| side | `xcheck-rtl` | four-state reset simulation of the RTL | 11 |
-| side | `flow-gate-test` | the flow gate on faulty scratch reports | 8 |
+| side | `ci-bench-top` | the same at the top | 423 |
+| side | `xcheck-rtl` | four-state reset simulation of the RTL | 12 |
+| side | `flow-gate-test` | the flow gate on faulty scratch reports | 10 |
 
 The flow gate fails on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro, an unconnected supply pin, a signal net without
