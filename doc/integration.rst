@@ -376,8 +376,9 @@ A run goes as follows, with ``scan_mode`` low and both clocks running:
 March C- takes about 20,500 ``core_clk`` cycles, bound by the top's 2048-word
 macros. Started and read through the TAP, the routed netlists passed on all
 28 macros in 21,985 ``core_clk`` cycles (``make netlist-bist``, run r43).
-A run flushes the datapath as a core reset does and leaves the tables and
-kernels at zero, so they must be loaded again before the next view.
+A run flushes the datapath as a core reset does and leaves the macros of the
+selected controllers at zero, so the tables and kernels among them must be
+loaded again before the next view.
 
 11 Integration trial
 ====================

@@ -63,7 +63,8 @@ Port                   Dir    Width   Clock        Input    Output    Function
 
 The three streams are valid/ready streams. A beat transfers on a rising
 ``core_clk`` edge where valid and ready are both high. A source may not
-withdraw or change a beat while valid is high and ready is low. ``det_ready``
+withdraw or change a beat while valid is high and ready is low, except while
+``core_rst_n`` is low or a BIST run is under way (section 5). ``det_ready``
 and ``rep_ready`` may be low for any number of cycles, and ``out_valid`` does
 not wait for ``out_ready``.
 
@@ -73,9 +74,12 @@ can be held: two finished scatter maps waiting for replay, one binned view
 waiting for a scatter bank and one being binned. ``det_ready`` is low while both bin banks are full,
 which happens when binning runs more than one view ahead of the passes.
 ``rep_ready`` is low until the scatter map of the next view in order is
-complete, and while the output stage is full. Back-pressure on ``out_ready``
-stops the replay stream and nothing else. Framing by beat count is given in
-the plan, section 5.4.
+complete, while the output stage is full, and while the upsampler loads the
+next map row. The row loads take 30 cycles in each of pixel rows 5, 9, ...,
+121 and 2 in the row after, about 960 cycles a view, and a replayed view
+takes about 17,340 cycles with ``out_ready`` high. Back-pressure on
+``out_ready`` stops the replay stream and nothing else. Framing by beat count
+is given in the plan, section 5.4.
 
 Because the passes of a view cannot start until the scatter bank that they
 write is free, the replay of view ``n`` must complete before the passes of
@@ -97,13 +101,18 @@ OKAY.
 A transfer also ends with ERROR when the core domain is in reset or enters
 reset before it completes, when the fabric domain is in reset or enters reset
 before it completes, and when it addresses a memory window while the windows
-are closed (section 4.3). A write that ends with ERROR because of a reset may
-or may not have taken effect when it addressed a memory window; a register
-write is undone by the core reset in any case. Reads that end with ERROR
-return zero.
+are closed (section 4.3). After a core reset, a transfer addressed up to the
+third ``fab_clk`` edge after ``core_clk`` edge ``j+2`` may still end with
+ERROR, with edges counted as in the plan, section 5.3.
+
+A write that ends with ERROR because of a fabric reset may or may not have
+taken effect. One that ends with ERROR because of a core reset may or may not
+have taken effect when it addressed a memory window, and a register write is
+undone by the core reset in any case. Reads that end with ERROR return zero.
 
 ``ahb_hreadyout`` is high whenever no transfer is in its data phase,
-including while either domain is in reset.
+including while either domain is in reset. After power-up this holds from
+edge ``k+5`` of the power-up fabric reset (plan, section 5.3).
 
 4 Registers and memory windows
 ==============================
@@ -150,13 +159,15 @@ Offset   Name              Access  Reset          Fields
 0x2C     ECC_COUNT         RO      0x0000_0000    15:0 single errors, 31:16 double errors, each
                                                   saturating
 0x30     ECC_TEST          RW      0x0000_0000    0 FLIP1: flip bit 0 of every bin and scatter
-                                                  word written; 1 FLIP2: flip bits 0 and 1
+                                                  word written; 1 FLIP2: flip bits 0 and 1.
+                                                  FLIP2 takes precedence over FLIP1
 =======  ================  ======  =============  ==============================================
 
 ``fab_irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set, two
-to three ``fab_clk`` cycles after the bit changes. PMIN, SHIFT, TH0 to TH2 and
-PASSES are sampled when the initial weights of a view start, so a write
-during a view acts on the next view. The kernel set is taken from
+to three ``fab_clk`` cycles after the bit changes, and low during a fabric
+reset (plan, section 5.3). PMIN, SHIFT, TH0 to TH2 and PASSES are sampled
+when the initial weights of a view start, so a write during a view acts on
+the next view. The kernel set is taken from
 ``det_kset`` on the view's first beat and handed to the partitions when the
 passes start. ENABLE acts at
 the next view boundary of the detector stream: a view already begun is binned
@@ -200,12 +211,16 @@ BIST_STATUS      1001     38 bits        27:0 FAIL per macro; 32:28 DONE; 37:33 
 BYPASS           1111     1 bit          bypass; also every unlisted code
 ===============  =======  =============  ====================================================
 
-After Test-Logic-Reset the IR holds IDCODE. BIST_CTRL captures its current
-value and takes the shifted value at Update-DR. A rising START bit starts the
-controllers that MASK selects, three to four ``core_clk`` cycles after
-Update-DR, and a START already high starts nothing. BIST_STATUS captures the
-status, synchronized to TCK, and ignores Update-DR. DONE bits stay high until
-the next start.
+After Test-Logic-Reset, entered through TMS or ``tap_trst_n``, the IR holds
+IDCODE and BIST_CTRL is 0. BIST_CTRL captures its current value and takes the
+shifted value at Update-DR. A rising START bit starts the controllers that
+MASK selects, three to four ``core_clk`` cycles after Update-DR, and a START
+already high starts nothing. A start clears the DONE and FAIL bits and zeroes
+the macros of the controllers that MASK selects. The other controllers keep
+their bits and their macros' contents. DONE and FAIL bits hold until their
+controller's next start or a core reset, which clears them.
+
+BIST_STATUS captures the status, synchronized to TCK, and ignores Update-DR.
 
 The FAIL bits are numbered as follows: 0 to 3 ``u_bin0`` to ``u_bin3``, 4 and 5
 ``u_sct0`` and ``u_sct1``, 6 ``u_thk``, 7 ``u_amp``, and for partition ``p``
@@ -213,11 +228,15 @@ The FAIL bits are numbered as follows: 0 to 3 ``u_bin0`` to ``u_bin3``, 4 and 5
 ``u_krn``.
 
 A BIST run flushes the datapath as a core reset does, but keeps the
-registers. While it runs, ``det_ready`` and ``rep_ready`` are low,
-``out_valid`` is low, and the memory windows answer ERROR. After it, the
-streams restart at the first beat of a view, and the tables and kernels hold
-zeros and must be loaded again. BIST ignores ``scan_en``. It must run with
-``scan_mode`` low, because in scan mode every macro is held disabled.
+registers. ``det_ready`` and ``rep_ready`` are low from ``core_clk`` edge 6
+after Update-DR (edge 8 when MASK leaves out the top) until the run ends, and
+beats taken before then belong to the views that the run flushes. Either edge
+can be one later when the START synchronizer resolves late. While the run is
+under way, ``out_valid`` is low and the memory windows answer ERROR. After
+it, the streams restart at the first beat of a view, and the tables and
+kernels that it tested hold zeros and must be loaded again. BIST ignores
+``scan_en``. It must run with ``scan_mode`` low, because in scan mode every
+macro is held disabled.
 
 6 Partition ports
 =================
@@ -256,7 +275,8 @@ Port                Dir    Width   Function
 ``krn_rdata``       out    32      read data
 ``bist_start``      in     1       one-cycle pulse: start March C- on the five macros
 ``bist_busy``       out    1       BIST under way
-``bist_done``       out    1       BIST finished, held until the next start
+``bist_done``       out    1       BIST finished, held until the next start or
+                                   ``core_rst_n``
 ``bist_fail``       out    5       0 to 3 ``u_img0`` to ``u_img3``, 4 ``u_krn``
 ``scan_en``         in     1       scan enable
 ``scan_mode``       in     1       scan mode
@@ -276,8 +296,10 @@ its result left the ``res_`` pins, and the partition accepts any latency from
 
 A kernel read issued with ``krn_valid`` in cycle ``c`` returns with
 ``krn_rvalid`` in cycle ``c + 3``, and accesses may follow back to back.
-``sts_busy`` rises within two cycles of ``cmd_start``. After ``cmd_flush`` or
-``core_rst_n`` falls, every input is accepted from the next cycle on.
+``sts_busy`` rises within two cycles of ``cmd_start``. One cycle of
+``cmd_flush`` high or ``core_rst_n`` low is enough to reset the partition.
+After ``cmd_flush`` falls or ``core_rst_n`` rises, every input is accepted
+from the next cycle on.
 
 The registers at the pins of ``u_part0`` and ``u_part2`` are in ``sce_west``,
 and those of ``u_part1`` and ``u_part3`` in ``sce_east``. The following table
@@ -323,8 +345,8 @@ W1C write and a new IRQ event on one bit       the bit stays set
 Back-pressure on ``out_ready``                 the replay stream stalls, no beat is lost
 Stall of ``det_valid`` or ``rep_valid``        the engine waits, no time limit
 Core reset in mid-transfer                     plan, section 5.3; AHB transfer ends with ERROR
-Fabric reset in mid-transfer                   the transfer ends with ERROR; a memory-window
-                                               write may or may not have taken effect
+Fabric reset in mid-transfer                   the transfer ends with ERROR, and a write may
+                                               or may not have taken effect
 TAP reset during BIST                          BIST goes on; BIST_CTRL reads idle
 BIST start during traffic                      BIST runs at once and flushes the views in flight
 Two views queued for one scatter bank          the passes wait (section 2)

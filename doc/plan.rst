@@ -305,8 +305,10 @@ are low from edge ``k+2`` to edge ``j+2``. The logic behind them clears at edge
 completes at edge ``k+2`` or earlier belongs to a discarded view. The fabric
 reset acts on the AHB port in the same way, counted in ``fab_clk`` edges,
 except that ``ahb_hreadyout`` stays high while idle and the port answers ERROR
-from edge ``k+2`` to edge ``j+2`` (section 6 of the interface).
-``fab_irq`` is low while the fabric domain is in reset.
+(interface, section 3) from edge ``k+3`` to edge ``j+2``, or from edge ``k+2``
+for a transfer whose OKAY cycle is already on the bus. From power-up,
+``ahb_hreadyout`` and ``ahb_hresp`` follow these rules from edge ``k+5``.
+``fab_irq`` is low from edge ``k+3`` to edge ``j+3``.
 
 5.4 Stream framing
 ------------------
@@ -427,8 +429,8 @@ which hold ``scan_en`` and ``scan_mode`` low and find every register's next
 state equal to that of the RTL, which has no scan path, at both levels. In
 capture mode ``scan_mode`` is high as well. There the project's equivalence
 check of each routed netlist with ``scan_mode`` held high and ``scan_en``
-low (``make eqcheck-capture``) finds every register's next state equal to
-the RTL's, which has no scan path.
+low finds every register's next state equal to the RTL's, which has no scan
+path.
 
 8 Floorplan
 ===========
