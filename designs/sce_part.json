@@ -41,7 +41,7 @@
       "+test=kernel",
       "+test=group +seed=1",
       "+test=interlock",
-      "+test=latency +latency=20",
+      "+test=trickle +seed=1",
       "+test=latency +seed=3",
       "+test=flush +seed=1",
       "+test=flush +seed=2",

@@ -31,9 +31,12 @@ unless another bench is named.
      - high
      - Each destination word is read ahead, every arriving sample is merged
        and the word is written at once (plan, section 6).
-     - Assertions in the partition RTL that the interlock never stalls once a pass
-       has started and that every update is written within 20 cycles of its
-       result. Partition regression at 22, 24 and 32 lanes against the model.
+     - Assertions in the partition RTL that the interlock stalls only while
+       the held row's last initial weight is not yet written or an update is
+       owed for a result that has left, and that every update is written
+       within 20 cycles of its result. Partition regression at 22, 24 and 32
+       lanes against the model, and the partition testbench's run
+       ``trickle``, whose initial weights trickle in after ``cmd_start``.
    * - R2
      - Groups never span rows, so a view takes about 68,200 cycles at 24
        lanes, and sizing by cells alone could pick 21 lanes, where a view

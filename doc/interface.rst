@@ -221,6 +221,8 @@ their bits and their macros' contents. DONE and FAIL bits hold until their
 controller's next start or a core reset, which clears them.
 
 BIST_STATUS captures the status, synchronized to TCK, and ignores Update-DR.
+A capture that shows a controller's DONE bit set also shows that controller's
+final FAIL bits and its BUSY bit clear, even in the cycles around a start.
 
 The FAIL bits are numbered as follows: 0 to 3 ``u_bin0`` to ``u_bin3``, 4 and 5
 ``u_sct0`` and ``u_sct1``, 6 ``u_thk``, 7 ``u_amp``, and for partition ``p``

@@ -258,7 +258,8 @@ Clock          Function                         Period (func, capture,    Period
 
 Signals cross between clocks only through ``sync_2ff`` (levels and the
 four-phase handshake of the AHB bridge) or as data held stable under such a
-handshake.
+handshake. The TAP takes the 38-bit BIST status word from its synchronizers
+only when two successive samples agree.
 
 5.2 Resets
 ----------
@@ -368,7 +369,8 @@ from zero, so they need no read. In the first pass the partition holds each
 row load until that row's initial weights have arrived up to the last column
 it reads, and in every pass it holds the center-row load until every sample
 of earlier groups of the pass has been written. Assertions in the RTL check
-that this interlock never stalls once a pass has started.
+that this interlock stalls only while the held row's last initial weight is
+not yet written or an update is owed for a result that has left.
 
 The reweighting path is counted in register stages from a partition's result
 register to the image write.

@@ -317,27 +317,6 @@ module sce_part #(
     if (rst_n === 1'b0)
       reset_seen <= 1'b1;
 
-  // No interlock stall in a view started with rows 0 to 4 of its initial
-  // weights sent. The count is judged two cycles after the start, when the
-  // weights sent up to the start have been written.
-  logic [1:0] start_delay;
-  logic       view_primed;
-
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      start_delay <= '0;
-      view_primed <= 1'b0;
-    end else begin
-      start_delay <= {start_delay[0], started};
-      if (start_delay[1])
-        view_primed <= init_count >= 13'd640;
-      else if (!sts_busy)
-        view_primed <= 1'b0;
-    end
-  end
-
-  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !reset_seen) view_primed |-> !sts_stall);
-
   // Every update written to the image within 20 stages of its result leaving,
   // the result register being the first stage and the macro write the last.
   // Results and updates come in the same order, so it is enough that no
@@ -367,5 +346,46 @@ module sce_part #(
   end
 
   assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !reset_seen) owed_now <= 6'(allowance));
+
+  // The interlock waits only for weights that have not arrived. Two cycles
+  // before a stall, the held row must either lack its last initial weight or
+  // be the center row of the group whose first sample is the next result,
+  // with an update still owed. The row is taken from the fetch that the image
+  // is given, and results leave in index order.
+  logic        wait_row_valid;
+  logic [11:0] wait_need;
+  logic [11:0] wait_first;
+  logic        row_valid_now;
+  logic [11:0] need_now;
+  logic [11:0] first_now;
+  logic [7:0]  right_column;
+  logic [11:0] next_result;
+  logic        weights_missing;
+
+  always_comb begin
+    right_column  = 8'(fetch_column) + 8'(LANES + 5);
+    row_valid_now = fetch_start ? fetch_row_valid : wait_row_valid;
+    need_now      = fetch_start ? {fetch_row, right_column > 8'd127 ? 7'd127 : right_column[6:0]}
+                                : wait_need;
+    first_now     = fetch_start ? {fetch_row, fetch_column} : wait_first;
+    weights_missing = (row_valid_now && init_count <= {1'b0, need_now}) ||
+                      (owed != '0 && first_now == next_result);
+  end
+
+  always_ff @(posedge core_clk)
+    if (fetch_start) begin
+      wait_row_valid <= fetch_row_valid;
+      wait_need      <= need_now;
+      wait_first     <= first_now;
+    end
+
+  always_ff @(posedge core_clk)
+    if (!rst_n)
+      next_result <= '0;
+    else if (res_valid)
+      next_result <= res_index + 12'd1;
+
+  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+                   sts_stall |-> $past(weights_missing, 2));
 
 endmodule

@@ -41,12 +41,24 @@ module sce_tap (
   logic [3:0]  ir;
   logic [37:0] shift;
   logic [37:0] status_sync;
+  logic [37:0] status_last;
+  logic [37:0] status_word;
 
   sync_2ff #(.WIDTH(38)) u_status_sync (
     .clk (tck),
     .d   (bist_status),
     .q   (status_sync)
   );
+
+  // Each status bit has its own synchronizer, and any of them may resolve a
+  // TCK cycle after the others. The word is taken only when two successive
+  // samples agree, so that no capture shows a controller's DONE without its
+  // final FAIL and BUSY bits.
+  always_ff @(posedge tck) begin
+    status_last <= status_sync;
+    if (status_sync == status_last)
+      status_word <= status_sync;
+  end
 
   // ---------------------------------------------------------------------------
   // Controller
@@ -93,7 +105,7 @@ module sce_tap (
       unique case (ir)
         IR_IDCODE:      shift[31:0] <= IDCODE;
         IR_BIST_CTRL:   shift[5:0]  <= bist_ctrl;
-        IR_BIST_STATUS: shift       <= status_sync;
+        IR_BIST_STATUS: shift       <= status_word;
         default:        shift[0]    <= 1'b0;
       endcase
     end else if (state == SHIFT_IR) begin

@@ -75,7 +75,7 @@ reason = "AHB-Lite word accesses only: the byte address bits, the burst type and
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_ahb.br_req", "u_cfg.br_ack", "u_cfg.irq_core", "u_mbist.busy", "u_mbist.done", "u_mbist.fail", "u_tap.bist_ctrl", "u_west.bist_busy", "u_west.bist_done", "u_west.bist_fail"]
-reason = "bridge request and acknowledge, interrupt and BIST control and status, each bit into a two-flop synchronizer of the other domain"
+reason = "bridge request and acknowledge, interrupt and BIST control and status, each bit into a two-flop synchronizer of the other domain. The 38 status bits change together on a controller's start and end but may resolve a TCK cycle apart, so the TAP takes the status word only when two successive synchronized samples agree; tested by the TAP unit bench and +test=bist_fault"
 
 [[crossing]]
 scheme = "reset"

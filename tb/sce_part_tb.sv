@@ -19,6 +19,11 @@ module sce_part_tb;
   localparam int BIST_MAX     = 20500;
   localparam int SILENCE      = 20000;
   localparam int MAX_ERR      = 10;
+  localparam int TRICKLE_MIN  = 4;
+  localparam int TRICKLE_MAX  = 9;
+  localparam int DELAY_MIN    = 4;
+  localparam int DELAY_MAX    = 17;
+  localparam int STALL_LAG    = 3;
 
   // =========================================================================
   // Partition
@@ -176,6 +181,8 @@ module sce_part_tb;
   logic        scramble     = 1'b0;
   logic        stall_ok     = 1'b0;
   logic        stall_seen   = 1'b0;
+  int          stall_cycles = 0;
+  logic        spread       = 1'b0;
 
   // flush, reset and BIST
   logic        flush_req    = 1'b0;
@@ -209,6 +216,8 @@ module sce_part_tb;
   int           init_wait    = 0;
   int           init_sent    = 0;
   int           edge_hold    = 0;
+  int           trickle_from = 1 << 30;
+  int           init_done    = 1 << 30;
 
   // view start
   logic         start_armed  = 1'b0;
@@ -220,6 +229,7 @@ module sce_part_tb;
   logic         upd_valid  [64];
   sample_t      upd_sample [64];
   int           pending      = 0;
+  int           upd_due      = 0;
 
   // kernel window and its mirror
   krn_op_t      krn_queue [$];
@@ -299,12 +309,18 @@ module sce_part_tb;
         img_weight <= s.weight;
         img_group  <= s.group;
 
+        // Trickled weights count their gap in every cycle, so that updates
+        // delay them but do not slow their rate.
+        if (init_sent >= trickle_from && init_wait > 0) init_wait = init_wait - 1;
+
       // initial weights in the free cycles
       end else if (init_queue.size() > 0 && init_wait == 0) begin
         s = init_queue.pop_front();
         if (init_sent == 0) first_init = cycle;
         init_sent  = init_sent + 1;
-        init_wait  = init_gap > 0 ? pick(0, init_gap) : 0;
+        if (init_sent == SAMPLES) init_done = cycle;
+        if (init_sent >= trickle_from) init_wait = pick(TRICKLE_MIN, TRICKLE_MAX);
+        else                           init_wait = init_gap > 0 ? pick(0, init_gap) : 0;
         if (s.index[6:0] == 7'd125) init_wait = init_wait + edge_hold;
         img_valid  <= 1'b1;
         img_init   <= 1'b1;
@@ -403,6 +419,7 @@ module sce_part_tb;
     int      n;
     int      pass;
     int      slot;
+    int      delay;
 
     held = (core_rst_n == 1'b0) || (cmd_flush == 1'b1);
     if (held && !held_last) begin
@@ -436,8 +453,16 @@ module sce_part_tb;
 
       // interlock
       if (sts_stall === 1'b1) begin
-        stall_seen = 1'b1;
-        if (!stall_ok) error("center-row interlock stalled");
+        stall_seen   = 1'b1;
+        stall_cycles = stall_cycles + 1;
+
+        // Where stalls are allowed, the partition takes three cycles to write
+        // the last initial weight and release the interlock. After that no
+        // row load may be held.
+        if (!stall_ok)
+          error("center-row interlock stalled");
+        else if (cycle > init_done + STALL_LAG)
+          error($sformatf("sts_stall high %0d cycles after the last initial weight", cycle - init_done));
       end
 
       // results
@@ -466,7 +491,15 @@ module sce_part_tb;
             s = update_of(res_data);
           end
           s.index = 12'(n);
-          slot = (cycle + view_latency - 3) % 64;
+
+          // A drawn delay is raised where needed to keep the updates in
+          // raster order, one a cycle.
+          if (spread) begin
+            delay   = pick(DELAY_MIN, DELAY_MAX);
+            upd_due = cycle + delay > upd_due ? cycle + delay : upd_due + 1;
+          end else
+            upd_due = cycle + view_latency - 3;
+          slot = upd_due % 64;
           if (upd_valid[slot]) error("bench update slot taken twice");
           upd_valid[slot]  = 1'b1;
           upd_sample[slot] = s;
@@ -551,14 +584,16 @@ module sce_part_tb;
     view_latency = latency;
     res_total    = passes * SAMPLES;
     init_sent    = 0;
+    init_done    = 1 << 30;
     init_gap     = gap;
     start_kset   = 4'(kset);
     start_passes = 3'(passes);
     start_at     = start_after;
     start_armed  = 1'b1;
-    $display("view at cycle %0d: passes %0d, kernel set %0d, latency %0d, start after %0d weights%s",
-             cycle, passes, kset, latency, start_after,
-             early > 0 ? $sformatf(", %0d cycles early", early) : "");
+    $display("view at cycle %0d: passes %0d, kernel set %0d, latency %s, start after %0d weights%s",
+             cycle, passes, kset,
+             spread ? $sformatf("%0d to %0d", DELAY_MIN + 3, DELAY_MAX + 3) : $sformatf("%0d", latency),
+             start_after, early > 0 ? $sformatf(", %0d cycles early", early) : "");
     if (early > 0) step(early);
     for (int n = 0; n < SAMPLES; n++) begin
       s.index  = 12'(n);
@@ -687,6 +722,7 @@ module sce_part_tb;
     int           delay;
     int           groups;
     int           column;
+    int           passes;
     bit           by_reset;
     logic [127:0] value;
     logic [127:0] noise;
@@ -815,7 +851,7 @@ module sce_part_tb;
       // Update latency, fixed or drawn for each view
       // -------------------------------------------------------------------
       "latency": begin
-        max_cycles = 100000 + (model_passes + 5) * PASS_CYCLES;
+        max_cycles = 100000 + (2 * model_passes + 5) * PASS_CYCLES;
         if ($value$plusargs("latency=%d", latency)) begin
           if (latency < 4 || latency > 20) $fatal(1, "BENCH FAIL: latency %0d outside 4 to 20", latency);
           run_view(model_passes, model_kset, latency);
@@ -827,6 +863,31 @@ module sce_part_tb;
           finish_view();
           latency = pick(4, 20);
           run_view(1, model_kset, latency);
+          run_view(model_passes, model_kset, 20);
+        end
+      end
+
+      // -------------------------------------------------------------------
+      // Rows 0 to 4 before the start, the rest trickled in
+      // -------------------------------------------------------------------
+      "trickle": begin
+        max_cycles   = 100000 + 3 * (TRICKLE_MAX + 1) * SAMPLES + 3 * PASS_CYCLES;
+        stall_ok     = 1'b1;
+        spread       = 1'b1;
+        trickle_from = 640;
+        for (int v = 0; v < 3; v++) begin
+          passes = 1 + (v + seed) % 3;
+          begin_view(passes, model_kset, DELAY_MAX + 3);
+
+          // The start goes out in the cycle after the last weight of row 4.
+          start_armed = 1'b0;
+          while (init_sent < 640) step();
+          start_armed  = 1'b1;
+          stall_seen   = 1'b0;
+          stall_cycles = 0;
+          finish_view();
+          $display("view stalled for %0d cycles", stall_cycles);
+          if (!stall_seen) error($sformatf("sts_stall never rose in view %0d with the weights trickled in", v));
         end
       end
 

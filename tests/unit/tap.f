@@ -1,3 +1,4 @@
++incdir+tests/unit
 rtl/sync_2ff.sv
 rtl/sce_tap.sv
 rtl/sce_bist_ctl.sv

@@ -26,7 +26,15 @@ module tap_tb;
   logic [3:0]  part_bist_start;
   logic [3:0]  part_bist_pin = '0;
 
-  sce_tap u_tap (.tck, .trst_n, .tms, .tdi, .tdo, .bist_ctrl, .bist_status);
+  // The status input is taken from the bench in place of sce_bist_ctl for
+  // the synchronizer cases at the end.
+  logic        status_direct = 1'b0;
+  logic [37:0] direct_status = '0;
+  logic [37:0] tap_status;
+
+  assign tap_status = status_direct ? direct_status : bist_status;
+
+  sce_tap u_tap (.tck, .trst_n, .tms, .tdi, .tdo, .bist_ctrl, .bist_status(tap_status));
 
   logic [4:0]  ctl_busy = '0, ctl_done = '0;
   logic [27:0] ctl_fail = '0;
@@ -106,45 +114,7 @@ module tap_tb;
   // TAP tasks, driven on the falling edge and sampled on the rising one
   // ---------------------------------------------------------------------------
 
-  task automatic step(input logic tms_value, input logic tdi_value, output logic tdo_value);
-    tms = tms_value;
-    tdi = tdi_value;
-    @(posedge tck);
-    tdo_value = tdo;
-    @(negedge tck);
-  endtask
-
-  task automatic go_idle();
-    logic unused;
-    for (int i = 0; i < 5; i++)
-      step(1'b1, 1'b0, unused);
-    step(1'b0, 1'b0, unused);
-  endtask
-
-  // from Run-Test/Idle through a shift back to Run-Test/Idle
-  task automatic scan(input logic ir_path, input int length, input logic [63:0] data_in,
-                      output logic [63:0] data_out);
-    logic unused;
-    step(1'b1, 1'b0, unused);
-    if (ir_path)
-      step(1'b1, 1'b0, unused);
-    step(1'b0, 1'b0, unused);
-    step(1'b0, 1'b0, unused);
-    data_out = '0;
-    for (int i = 0; i < length; i++)
-      step(i == length - 1, data_in[i], data_out[i]);
-    step(1'b1, 1'b0, unused);
-    step(1'b0, 1'b0, unused);
-  endtask
-
-  task automatic load_ir(input logic [3:0] code);
-    logic [63:0] captured;
-    scan(1'b1, 4, {60'd0, code}, captured);
-    if (captured[3:0] != 4'b0001) begin
-      $display("ERROR: Capture-IR gave %b", captured[3:0]);
-      errors++;
-    end
-  endtask
+  `include "tap_tasks.svh"
 
   task automatic check_dr(input int length, input logic [63:0] data_in, input logic [63:0] expected,
                           input string name);
@@ -157,8 +127,105 @@ module tap_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Status capture with one late synchronizer bit
+  // ---------------------------------------------------------------------------
+
+  // FAIL bits of controller c: 7:0 for the top, 5 bits from 8 + 5(c-1) for
+  // the partitions. DONE is bit 28 + c and BUSY bit 33 + c.
+  function automatic logic [27:0] fail_field(input int c);
+    return c == 0 ? 28'h000_00FF : 28'h1F << (3 + 5 * c);
+  endfunction
+
+  // A capture that shows a controller's DONE must also show its BUSY clear
+  // and its final FAIL bits, those of whichever word sets that DONE.
+  task automatic check_status_rule(input logic [37:0] captured, input logic [37:0] old_word,
+                                   input logic [37:0] new_word, input string name);
+    logic [37:0] settled;
+    for (int c = 0; c < 5; c++)
+      if (captured[28 + c] !== 1'b0) begin
+        settled = new_word[28 + c] ? new_word : old_word;
+        if (!settled[28 + c] || captured[33 + c] !== 1'b0 ||
+            (captured[27:0] & fail_field(c)) !== (settled[27:0] & fail_field(c))) begin
+          $display("ERROR: %s: BIST_STATUS %h shows DONE of controller %0d with BUSY %b and FAIL %h, final FAIL %h",
+                   name, captured, c, captured[33 + c], captured[27:0] & fail_field(c),
+                   settled[27:0] & fail_field(c));
+          errors++;
+        end
+      end
+  endtask
+
+  logic [37:0] held_stage1;
+
+  // The status input changes from old_word to new_word just after a falling
+  // edge of TCK, and the next rising edge (1) leaves Run-Test/Idle, so
+  // Capture-DR is at edge 3. Bit late of the first stage resolves at edge 2
+  // instead of edge 1, and the second stage holds the split word in the
+  // cycle that ends with the capture. The whole first stage is forced from
+  // edge 1 to the falling edge after it, because a force may not name one
+  // bit of a variable. It keeps the forced value until edge 2.
+  task automatic late_bit_capture(input logic [37:0] old_word, input logic [37:0] new_word, input int late,
+                                  input string name);
+    logic [63:0] data_out;
+    logic [37:0] split;
+    int          errors_before;
+
+    errors_before = errors;
+    split = new_word;
+    split[late] = old_word[late];
+
+    direct_status = old_word;
+    repeat (6) @(negedge tck);
+
+    direct_status = new_word;
+    fork
+      begin
+        @(posedge tck);
+        #1;
+        if (u_tap.u_status_sync.stage1_q !== new_word) begin
+          $display("ERROR: %s: first stage %h after edge 1, expected %h", name,
+                   u_tap.u_status_sync.stage1_q, new_word);
+          errors++;
+        end
+        held_stage1 = split;
+        force u_tap.u_status_sync.stage1_q = held_stage1;
+        @(negedge tck);
+        release u_tap.u_status_sync.stage1_q;
+        @(posedge tck);
+        #1;
+        if (u_tap.status_sync !== split) begin
+          $display("ERROR: %s: synchronized word %h after edge 2, expected the split word %h", name,
+                   u_tap.status_sync, split);
+          errors++;
+        end
+        @(posedge tck);
+        #1;
+        if (u_tap.status_sync !== new_word) begin
+          $display("ERROR: %s: synchronized word %h after edge 3, expected %h", name,
+                   u_tap.status_sync, new_word);
+          errors++;
+        end
+      end
+    join_none
+    scan(1'b0, 38, 64'h0, data_out);
+    check_status_rule(data_out[37:0], old_word, new_word, {name, ", capture on the split cycle"});
+
+    // the next poll reads the new word
+    scan(1'b0, 38, 64'h0, data_out);
+    check_status_rule(data_out[37:0], old_word, new_word, {name, ", next capture"});
+    if (data_out[37:0] !== new_word) begin
+      $display("ERROR: %s: next capture %h, expected %h", name, data_out[37:0], new_word);
+      errors++;
+    end
+    $display("%s %s", errors == errors_before ? "PASS" : "FAIL", name);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------------
+
+  localparam logic [37:0] RUNNING  = {5'b11111, 5'b00000, 28'h000_0000};
+  localparam logic [37:0] TOP_DONE = {5'b11110, 5'b00001, 28'h000_0024};
+  localparam logic [37:0] ALL_DONE = {5'b00000, 5'b11111, 28'hA5C_3E24};
 
   logic [63:0] data_out;
 
@@ -251,6 +318,17 @@ module tap_tb;
       $display("ERROR: start count %0d after core reset", starts[0]);
       errors++;
     end
+
+    // late synchronizer bits at the end of a run and at a start, with the
+    // status input driven by the bench
+    load_ir(4'b1001);
+    status_direct = 1'b1;
+    late_bit_capture(RUNNING, TOP_DONE, 5, "top end, FAIL bit 5 late");
+    late_bit_capture(RUNNING, TOP_DONE, 33, "top end, BUSY bit 33 late");
+    late_bit_capture(TOP_DONE, ALL_DONE, 27, "partitions end, FAIL bit 27 late");
+    late_bit_capture(TOP_DONE, ALL_DONE, 37, "partitions end, BUSY bit 37 late");
+    late_bit_capture(ALL_DONE, RUNNING, 28, "start, top DONE bit 28 late");
+    late_bit_capture(ALL_DONE, RUNNING, 32, "start, u_part3 DONE bit 32 late");
 
     if (errors == 0)
       $display("BENCH PASS");

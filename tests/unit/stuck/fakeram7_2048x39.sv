@@ -1,5 +1,5 @@
 // ===========================================================================
-// fakeram7_2048x39.sv : macro model with one switchable stuck bit
+// fakeram7_2048x39.sv : macro model with switchable stuck and coupling faults
 // ===========================================================================
 
 module fakeram7_2048x39 (
@@ -15,7 +15,14 @@ module fakeram7_2048x39 (
   localparam logic [10:0] STUCK_ADDR = 11'h5A3;
   localparam int          STUCK_BIT  = 38;
 
-  logic        stuck = 1'b0;
+  // While coupled is set, a write that takes bit 38 of word 0 from 1 to 0
+  // also sets bit 38 of word 0x7FF.
+  localparam logic [10:0] AGGRESSOR_ADDR = 11'h000;
+  localparam logic [10:0] VICTIM_ADDR    = 11'h7FF;
+  localparam int          COUPLED_BIT    = 38;
+
+  logic        stuck   = 1'b0;
+  logic        coupled = 1'b0;
   logic [38:0] mem [2048];
   logic [38:0] word;
 
@@ -29,6 +36,9 @@ module fakeram7_2048x39 (
     if (ce_in) begin
       if (we_in)
         mem[addr_in] <= wd_in;
+      if (coupled && we_in && addr_in == AGGRESSOR_ADDR &&
+          mem[addr_in][COUPLED_BIT] && !wd_in[COUPLED_BIT])
+        mem[VICTIM_ADDR][COUPLED_BIT] <= 1'b1;
       rd_out <= word;
     end
 
