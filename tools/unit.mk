@@ -2,7 +2,7 @@
 # unit.mk : unit benches of the bus, TAP and memory BIST
 # ===========================================================================
 
-UNIT_BENCHES := ahb_cfg tap mbist
+UNIT_BENCHES := ahb_cfg tap mbist bist_tap
 
 .PHONY: unit
 
