@@ -10,7 +10,9 @@ The engine ``sce_top`` is one hard macro of 397.794 x 347.760 um on ASAP7,
 with its four ``sce_part`` partitions and all 28 SRAMs inside. The chip
 places two of them, one per detector. Every figure below comes from run
 r43, the release run of release 1.3, and from ``make handoff`` on its
-layouts, unless a section names another run.
+layouts, unless a section names another run. The RTL after release 1.3
+reads the BIST status as section 10 and the interface (section 5) describe,
+and its own layout is not signed off yet.
 
 1 Deliverables
 ==============

@@ -707,6 +707,66 @@ of the runs that decided something follow the table.
      - -
      - 0
      - 9,942.8
+   * - r44
+     - both
+     - 9d31378
+     - routed, ECO stage, filled; stopped before sign-off
+     - -63.3
+     - -7.60
+     - +8.0
+     - -
+     - 0
+     - -
+   * - e1
+     - sce_top
+     - -
+     - routed, ECO stage without the hold buffers on out_ready
+     - -30.5
+     - -1.30
+     - -26.9
+     - -
+     - 0
+     - -
+   * - e2
+     - sce_top
+     - -
+     - tree (own root buffer), stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - e3
+     - sce_top
+     - -
+     - routed (root moved to the crossing), stopped
+     - -145.3
+     - -7.04
+     - -32.4
+     - -
+     - -
+     - -
+   * - e4
+     - sce_top
+     - -
+     - tree (partitions off the tree), stopped
+     - -48.5
+     - -4.74
+     - -12.4
+     - -
+     - -
+     - -
+   * - r45
+     - both
+     - b4aee87
+     - routed, GDS, whole sign-off, hand-off
+     - -63.3
+     - -7.60
+     - +8.0
+     - -
+     - 0
+     - 9,945.5
 
 Hold, overflow and DRC count are empty until the clock tree and routing have
 run. From run 16 on, slack and hold are the flow's own figures at its last
@@ -716,8 +776,9 @@ figures of the last runs stand in the records. The records are
 ``r02_part_lanes32.rst``, ``r04_top_fences.rst``, ``r09_top_streams.rst``,
 ``r10_top_column.rst``, ``r14_top_reset.rst``, ``r15_route.rst``,
 ``r24_top_close.rst``, ``r33_top_setup.rst``, ``r37_partition_clocks.rst``,
-``r39_integration_trial.rst``, ``r41_partition_branches.rst`` and
-``r42_crosstalk_windows.rst``. Run r36's area is
+``r39_integration_trial.rst``, ``r41_partition_branches.rst``,
+``r42_crosstalk_windows.rst``, ``r43_signal_integrity.rst`` and
+``r45_bist_status.rst``. Run r36's area is
 sign-off's cell area; the rows of r33 to r35 leave it blank, as their
 records give none. Run r38 is ``make signoff`` from a clean checkout with an
 empty build folder. The final DEFs of both levels are byte for byte those of
@@ -764,3 +825,15 @@ routing where a run was stopped. Run r43 is the release run of release
 1.3: ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
 4605d9d with an empty build folder (5,330 s), then ``make
 release-bars`` on the same build (2,019 s).
+
+Run r44 is ``make signoff`` from a clean checkout of 9d31378, the first
+commit with the mended RTL, with an empty build folder; it was stopped after
+the layout, and the same layout in the working build had its top's sign-off
+run for slack and clocks. Runs e1 to e4 tried to close that top (record
+"Runs r44, e1 to e4 and r45: BIST status and the new top"), from copies of
+r44's build at 4 threads; their flow copies were not kept, so the commit is
+left blank, and rows give the flow's own figures at the stage named. Run r45
+is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of b4aee87
+with an empty build folder (6,972 s; 13 of 15 steps passed, the top's sign-off and the integration trial failed); its final DEFs are byte for byte
+r44's, and its top ends OPEN, not signed off. The release bars were not run
+on it, since a level with open items cannot pass them.

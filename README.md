@@ -12,29 +12,31 @@ an IEEE 1149.1 TAP.
 
 ## Status
 
-**Release 1.3** (code commit `4605d9d`, release commit `80a8309`;
-see the table of releases).
-Both levels are built at full size (all 28 SRAMs) from RTL to a routed,
-filled layout and GDS, and the whole sign-off has been run on each in all
-four modes by one `make signoff SIGNOFF_FLAGS=--record` from a clean
-checkout of commit `4605d9d` with an empty build folder (run r43,
-5,330 s, RTL frozen at `c92ec94`), followed by `make release-bars`
-on the same build (2,019 s). **The partition `sce_part` (29 checks) and the top `sce_top` (30
-checks) are signed off: SIGNOFF PASS at both levels, with the `[frozen]`
-check of the ECO stage, and both pass the release bars of `signoff run
---release` (30 and 31 checks).** The partition's layout is new (its ECO
-repairs under windowed coupling), and so is the top's from global routing
-on.
-The windowed crosstalk check (`make crosstalk`, own check) now passes in
-the partition in all four modes, and misses at the top and in flat timing
-by less than before: setup at SS -60.4 ps at the top and
--95.9 ps in flat timing (release 1.2: -109.6 and -113.5 ps), hold
-at FF -3.3 and -13.2 ps (-11.6 and -26.8 ps). The misses
-stand listed as `crosstalk-windows`, with the attempts in the record
-"Runs p1, b1 to b15 and r43: signal integrity"; the window-free bound
-stays listed as `crosstalk-bound`. Every other own sign-off script of run
-r43 passes. runs/runs.rst has the table of runs, and runs/signoff.csv the
-recorded figures.
+**Release 1.3** (code commit `4605d9d`, release commit `80a8309`) remains
+the last release signed off at both levels; see the table of releases.
+Since then the RTL has two mends, the BIST status read through the TAP and
+the partition's interlock assertion, with tests that fail before them, and
+the specification states what a reader had to guess about port timing at
+resets and during BIST (changes below).
+
+Both levels of the mended RTL were laid out and signed off anew by `make
+signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit `b4aee87`
+with an empty build folder (run r45, 6,972 s; 13 of 15 steps passed). **The partition `sce_part`
+is signed off: SIGNOFF PASS (29 checks), on a layout that repeats release
+1.3's, since synthesis gives the same netlist. The top `sce_top` is not:
+SIGNOFF FAIL.** Its new layout misses setup at SS by 50.1 ps and hold at
+FF by 3.1 ps on `out_ready` into the output stage, the output stage's
+registers come 66.6 ps after the mean arrival (limit 33.75 ps), and the
+slew at the input of the clock tree's first level is 352 ps (limit 320 ps),
+all from where the tree builder put the tree's root (open items). The
+slack and port skew misses stand in signoff/pending, the slew miss is
+listed there too since the run. Flat timing misses setup by 59.1 ps and meets
+hold (+4.1 ps), the windowed crosstalk check misses by 188.8 ps at the top
+(listed), and the integration trial fails on the top's setup (-39.3 ps at
+SS); every other step of r45 passes, the BIST on the routed netlists in
+21,985 cycles. runs/runs.rst has the table of runs,
+runs/signoff.csv the recorded figures, and the record "Runs r44, e1 to e4
+and r45: BIST status and the new top" the cause and four attempts.
 
 ## Releases
 
@@ -49,49 +51,72 @@ folder; the release commit adds only documents and the run's records.
 | 1.2 | `8021ecb` | `c390615` | r42: `make signoff` and `make release-bars` | 2026-12-25 | SIGNOFF PASS at both levels with `[frozen]`, release bars passed |
 | 1.3 | `4605d9d` | `80a8309` | r43: `make signoff` and `make release-bars` | 2026-12-25 | SIGNOFF PASS at both levels with `[frozen]`, release bars passed |
 
-## Changes since release 1.2
+## Changes since release 1.3
 
-The RTL and the locked limits are unchanged. The following table gives each
-change and what it gained (run r43 unless another run is named).
+The following table gives each change since release 1.3 and what it gained
+(run r45 unless another run is named). The locked limits are unchanged.
 
 | Change | Gain |
 |---|---|
-| The windowed check writes the crosstalk of every net on its worst paths, and sorts the nets into classes (streams, channel, column, east strip, partition layers, clock tree) with count, total, worst and share of the loss (`scripts/crosstalk_classes.py`) | each attempt is judged by class: at the top in r42, the channel held 45% of the setup loss at SS and the column's vertical runs 46%, and the input streams 67% of the hold loss at FF |
-| The partition's ECO stage repairs setup and hold under windowed coupling | the partition meets the windowed check in all four modes (+6.5 ps setup at SS, +1.3 ps hold at FF; r42: -30.7 and -1.6) |
-| The top is laid out up to detailed routing against the partition's views of its routed stage, ahead of the partition's ECO, and takes the final views from its own ECO stage on | the partition's repairs no longer lay the top out anew: with them, the top's layout came out as before (run b10, byte for byte) and its timing moved by 0.3 ps at most, where tops laid out anew had spread by 16 to 33 ps |
-| At the top's global routing, twice the spacing on M3 to M7 for the logic column's nets of 30 um or more, and on M2 to M7 for the stream port nets (`flow/sce_top/net_plan.tcl`) | the column's crosstalk at SS fell by about three quarters (run b6), and the streams' at FF from 1,337 to 740 ps |
-| At the top's global routing, the driver of every net of 30 um or more with at most 8 loads gets a unit of drive for each 15 um | the channel's crosstalk at SS fell from 1,186 to 177 ps (run b8); with the spacing rules, windowed setup -60.4 ps and hold -3.3 ps at the top (r42: -109.6 and -11.6) |
-| `make channel-cells` lists the cells in the channels between the partitions by kind | the record of what the channels hold (see the table of targets) |
+| The TAP takes the BIST status word from its per-bit synchronizers only when two successive samples agree (`sce_tap`) | a capture that shows a controller's DONE also shows its final FAIL bits and BUSY clear, for any skew and resolution of the bits; before, a failing macro could read as passing for one TCK cycle (TAP unit bench: 6 of 6 late-bit cases failed before, pass now; `bist_tap` unit bench: a coupling fault in `u_sct1` that only the last read of March C- sees is read as FAIL bit 5 with FAIL 5 resolving late) |
+| The partition's interlock assertion checks that a stall waits only for a missing initial weight of the held row or an owed update of the center row (`sce_part`) | no assertion fires on input that the interface allows: `+test=trickle` (rows 0 to 4 before `cmd_start`, the rest on 10 to 20% of cycles) failed before and passes at 32, 22 and 25 lanes |
+| The specification states the AHB port and `fab_irq` at a fabric reset, `rep_ready` during map row loads, the streams and status during BIST, Test-Logic-Reset, FLIP2 and the partition's reset length | no sentence of the plan or the interface contradicts the design (documents only) |
 
 ## Targets
 
 The following table gives every target of the specification with its figure
-from run r43. Slack is sign-off's, at SS with 5% OCV for setup and at every
+from run r45 unless a row names run r43. Slack is sign-off's, at SS with 5% OCV for setup and at every
 corner for hold, over the four modes.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Core clock at SS, 0.63 V, 100 C, OCV 5% | 1.48 GHz (0.675 ns), setup met | partition +30.9 ps, top +5.2 ps, flat +8.1 ps |
-| Hold, every corner | met | partition +10.9 ps, top +8.6 ps, flat +3.8 ps |
-| Fabric, TCK, shift, capture, BIST | 400 MHz, 50 MHz, 200 MHz shift, capture and BIST at core speed | all four modes timed and met at both levels |
+| Core clock at SS, 0.63 V, 100 C, OCV 5% | 1.48 GHz (0.675 ns), setup met | partition +30.9 ps; **top -50.1 ps, flat -59.1 ps (missed, open items)** |
+| Hold, every corner | met | partition +10.9 ps; **top -3.1 ps (missed)**, flat +4.1 ps |
+| Fabric, TCK, shift, capture, BIST | 400 MHz, 50 MHz, 200 MHz shift, capture and BIST at core speed | all four modes timed at both levels; the top misses setup and hold in the modes of the core clock as above |
 | Clock uncertainty | setup 20 ps, hold 8 ps | set in every mode; sign-off's sdc check passes |
 | Port budgets | detector 50%, replay 45%, output 40%, AHB-Lite 50%, TAP 40% | as stated in the constraints; sign-off's sdc check passes |
-| SLVT share | at most 32% of cells | partition 15.0%, top 8.9% (`make check-layout`) |
+| SLVT share | at most 32% of cells | partition 15.0%, top 6.0% (`make check-layout`) |
 | Partition outline | rectangular, 1.4:1, 62% starting utilization | 119.0 x 166.9 um (1.402:1), 62.0% |
-| Outline goal (RTL freeze) | partition 19,900 um2, top 138,400 um2 | 19,859 um2, 138,337 um2 |
-| Channels between partitions | plain, at most 12 um | 11.87 um (horizontal) and 11.99 um (vertical), the site and row grid's steps under 12 um. The vertical channel holds no cells. The horizontal one keeps five islands of rows (14.3 x 11.9 um) for repeaters: 743 inverters, 217 buffers, 13 clock tree cells, 280 taps and one AND2x6 that setup repair rebuilt there (`make channel-cells`). Plain in the sense of no logic of the units, no macros and no straps of their own: repeaters of the wires that cross a channel are usual there; the one rebuilt gate is not a repeater, so the horizontal channel is not strictly plain (open items) |
-| Static IR drop | 3% per rail at 1.25 x peak, so 2.4% at peak: top 2.1%, partition 0.3% | partition 0.172%, top 1.617%, sum 1.789% (`make ir-sum`) |
-| Scan chains | 16 per level, each within 3% of its level's mean | partition 542 to 543 flops (mean 542.6, spread 0.2%); top's own 896 to 899 (mean 897.9, spread 0.3%) |
+| Outline goal (RTL freeze) | partition 19,900 um2, top 138,400 um2 | 19,859 um2, 138,374 um2 (397.902 x 347.760 um; release 1.3: 397.794 um wide) |
+| Channels between partitions | plain, at most 12 um | 11.87 um (horizontal) and 11.99 um (vertical), the site and row grid's steps under 12 um. Contents from run r43: The vertical channel holds no cells. The horizontal one keeps five islands of rows (14.3 x 11.9 um) for repeaters: 743 inverters, 217 buffers, 13 clock tree cells, 280 taps and one AND2x6 that setup repair rebuilt there (`make channel-cells`). Plain in the sense of no logic of the units, no macros and no straps of their own: repeaters of the wires that cross a channel are usual there; the one rebuilt gate is not a repeater, so the horizontal channel is not strictly plain (open items) |
+| Static IR drop | 3% per rail at 1.25 x peak, so 2.4% at peak: top 2.1%, partition 0.3% | partition 0.172%, top 1.614%, sum 1.786% (`make ir-sum`) |
+| Scan chains | 16 per level, each within 3% of its level's mean | run r43: partition 542 to 543 flops (mean 542.6, spread 0.2%); top's own 896 to 899 (mean 897.9, spread 0.3%); the scan flops are the same in r45 |
 | Lockup latches | one at each crossing of a clock domain or partition | 96 crossings at the top (16 of them between clock domains), each with one DLLx1; none inside the partition |
-| Port skew | port registers within 5% of the period of the mean arrival (33.75 ps) | partition 6.7 ps, top 25.0 ps |
-| Placed cells | about 300,000 and 28 SRAMs | 269,958: 52,513 in each partition and 59,906 at the top; 28 SRAMs (five in each partition, eight at the top) |
-| Synthesized cells | partition ceiling 132,000, top 70,000 | 47,432 and 49,429 |
+| Port skew | port registers within 5% of the period of the mean arrival (33.75 ps) | partition 6.7 ps; **top 66.6 ps at SS (missed, 140 of 466 port registers over)** |
+| Placed cells | about 300,000 and 28 SRAMs | 269,909: 52,513 in each partition and 59,857 at the top; 28 SRAMs (five in each partition, eight at the top) |
+| Synthesized cells | partition ceiling 132,000, top 70,000 | 47,432 and 49,586 |
 | Throughput | at most 77,083 cycles a view (4,800 views in 0.25 s) | 45,659 cycles at three passes (`+test=workload`) |
 | BIST | all 28 SRAMs through the TAP, under 50,000 core cycles | pass in 21,985 cycles on the routed netlists of both levels (`make netlist-bist`) |
 | Monitor corners | 25 x 25 um free of cells and signal wires | empty at both levels (`make check-layout`) |
 
 ## Open items and weaknesses
 
+- The top's layout of the mended RTL is not signed off (run r45, listed
+  as `sce_top:slack`, `sce_top:clocks:port_skew` and `flat-setup`). Its
+  tree's root buffer stands 134 um from the clock pin in the south-west,
+  where release 1.3's stood at the crossing of the channels, so the
+  partitions' branches came late, the register tree waited 154 ps behind a
+  delay cell, and every port path pays that latency in the derates. The
+  output stage's registers come up to 66.6 ps after the mean at SS, and
+  `out_ready` misses setup by 50.1 ps behind hold buffers ahead of its
+  fanout, and hold by 3.1 ps. Four attempts (an ECO without those
+  buffers, a root buffer of the flow's own, the tree's root moved to the
+  crossing, the partitions kept off the tree) are recorded in "Runs r44,
+  e1 to e4 and r45: BIST status and the new top"; none closed it, and none
+  is in the code. Not tried: an RTL ECO on release 1.3's routed top, which
+  would keep its tree.
+- No top-level run shows the BIST status split: the top testbench drives
+  only the ports, zero-delay simulation changes every bit on one edge, and
+  the list holds the twelve runs that sign-off allows. The TAP unit bench
+  and `bist_tap` model a late bit by forcing the whole first synchronizer
+  stage for one TCK edge, and `bist_tap`'s two clocks come from one time
+  base (27 phases).
+- `+test=trickle` checks results exactly for the passes that the committed
+  cases hold (two) and by index beyond them; its bench check allows
+  `sts_stall` three cycles after the last initial weight, the partition's
+  measured lag. The interlock assertion relies on results leaving in index
+  order, which the bench checks. `+test=latency +latency=20` now runs as the
+  last view of `+test=latency +seed=3`, to keep the list at twelve runs.
 - Crosstalk with timing windows (`make crosstalk`, own check) misses at the
   top and in flat timing, listed as `crosstalk-windows`: setup at SS by
   60.4 ps at the top and 95.9 ps in flat timing, hold
@@ -201,8 +226,9 @@ functional mode and in capture mode, the hand-off views and the integration
 trial. `make release-bars` then runs `signoff run --release` on both levels
 over the same build. The `signoff` command is the project's sign-off, and
 only its verdict SIGNOFF PASS counts as signed off. runs/signoff_sce_part.txt
-and runs/signoff_sce_top.txt hold the excerpts of run r43, including its
-release bars, and runs/signoff.csv its recorded figures. The own checks'
+and runs/signoff_sce_top.txt hold the excerpts of run r45 (release 1.3's
+run r43 with its release bars is in the history of those files), and
+runs/signoff.csv its recorded figures. The own checks'
 faulty inputs run with `make -f scripts/checks.mk checks-test` (the
 crosstalk cases alone with `CHECKS_ONLY=crosstalk` on a routed build), and
 each case must end as listed there.
@@ -237,10 +263,12 @@ holds the partition's abstract and models, which its netlist instantiates.
 The [Coney-SCE integration notes](doc/integration.rst) are the engine's datasheet for the
 chip team, and `make integration-trial` places and times two engines from
 the top's hand-off alone (run record "Run r39: integration trial of the
-hand-off"). In run r43 an
+hand-off"). In run r45 an
 upright and a mirrored engine kept every pin on the kit's tracks and every
-bump on one 50 um grid, and the pair met timing in all four modes at SS and
-FF with the hand-off models and SDC (worst +14.8 ps setup, +6.0 ps hold).
+bump on one 50 um grid, but the pair missed setup in func mode at SS by
+39.3 ps with the hand-off models and SDC, from the top's own miss, and the
+trial stopped there (run r43: all four modes met, +14.8 ps setup, +6.0 ps
+hold).
 
 ## Layout of the repository
 
