@@ -183,27 +183,27 @@ corner for hold, over the four modes.
 
 `make ci` (run by `.ci/run`) checks what every landing must keep. The
 following table gives its steps and their times in the run of `.ci/run` from
-a clean clone of commit `80a8309`, the release commit of release 1.3, with
-an empty `HOME` and an empty build folder, which passed all 15 steps in
-1,659 s (28 minutes).
+a clean clone of commit `36a75cc`, with an empty `HOME` and an empty build
+folder, which passed all 15 steps in about 1,900 s (32 minutes). The flow
+gate passed as open on the top's routed setup, which signoff/pending lists.
 
 | Lane | Step | What it runs | Time (s) |
 |---|---|---|---|
-| main | `synth` | synthesis of both levels | 19 |
-| main | `eqcheck` | equivalence of each synthesized netlist with its RTL | 27 |
-| main | `layout` | both levels at full size to GDS, through detailed routing and the ECO stage, with the partition's views of its routed stage and its final views | 1,325 |
-| main | `ci-early-part` | `signoff run --early` on the placed partition | 93 |
-| main | `ci-early-top` | `signoff run --early` on the placed top | 111 |
-| main | `check-floorplan` | floorplan and scan chain check of both placed levels | 18 |
-| main | `flow-gate` | placed and routed reports against the flow's bars and signoff/pending | 9 |
-| main | `scan-flush` | every chain and channel shifted through the routed netlists | 13 |
-| main | `eqcheck-final` | equivalence of the last netlist of the flow with the RTL, both levels | 27 |
-| side | `model-test` | reference model self-checks | 11 |
-| side | `unit` | unit benches | 8 |
-| side | `ci-bench-part` | `signoff run --only lock,design,bench,coverage,mutants`, partition | 100 |
-| side | `ci-bench-top` | the same at the top | 423 |
-| side | `xcheck-rtl` | four-state reset simulation of the RTL | 12 |
-| side | `flow-gate-test` | the flow gate on faulty scratch reports | 10 |
+| main | `synth` | synthesis of both levels | 24 |
+| main | `eqcheck` | equivalence of each synthesized netlist with its RTL | 37 |
+| main | `layout` | both levels at full size to GDS, through detailed routing and the ECO stage, with the partition's views of its routed stage and its final views | 1,411 |
+| main | `ci-early-part` | `signoff run --early` on the placed partition | 101 |
+| main | `ci-early-top` | `signoff run --early` on the placed top | 133 |
+| main | `check-floorplan` | floorplan and scan chain check of both placed levels | 23 |
+| main | `flow-gate` | placed and routed reports against the flow's bars and signoff/pending | 10 |
+| main | `scan-flush` | every chain and channel shifted through the routed netlists | 16 |
+| main | `eqcheck-final` | equivalence of the last netlist of the flow with the RTL, both levels | 35 |
+| side | `model-test` | reference model self-checks | 14 |
+| side | `unit` | unit benches (bus, TAP, memory BIST, BIST through the TAP) | 11 |
+| side | `ci-bench-part` | `signoff run --only lock,design,bench,coverage,mutants`, partition | 116 |
+| side | `ci-bench-top` | the same at the top | 438 |
+| side | `xcheck-rtl` | four-state reset simulation of the RTL | 13 |
+| side | `flow-gate-test` | the flow gate on faulty scratch reports | 11 |
 
 The flow gate fails on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro, an unconnected supply pin, a signal net without
