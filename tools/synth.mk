@@ -48,6 +48,14 @@ $(BUILD)/sce_top/synth/sce_top.v: $(TOP_SOURCES) constraints/sce_top.func.sdc to
 	$(call synthesize,sce_top,$(@D),blackbox=sce_part $(if $(PART_LIB),extra_lib=$(PART_LIB)),$(TOP_SOURCES))
 	@cat $(@D)/sce_top.cells.txt
 
+# The top's layout starts from its base netlist, which takes release 1.3's
+# TAP (flow/sce_top/base/sce_tap.sv), and takes on the netlist above by an
+# ECO on its routed stage (flow/sce_top/rtl_eco.tcl).
+TOP_BASE_SOURCES := $(patsubst rtl/sce_tap.sv,flow/sce_top/base/sce_tap.sv,$(TOP_SOURCES))
+
+$(BUILD)/sce_top/synth_base/sce_top.v: $(TOP_BASE_SOURCES) constraints/sce_top.func.sdc tools/synth.tcl designs/sce_top.json $(PART_LIB)
+	$(call synthesize,sce_top,$(@D),blackbox=sce_part $(if $(PART_LIB),extra_lib=$(PART_LIB)),$(TOP_BASE_SOURCES))
+
 # Trial builds of the partition over LANES, for counting cells only
 LANES_TRIED ?= 22 24 26 28 30 32
 
