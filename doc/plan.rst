@@ -495,6 +495,19 @@ AHB-Lite, TAP and ``scan_in`` sit on the south edge under the west strip, and
 top on M1 to M7. Over a partition the top routes on M7 only, and never over a
 monitor corner. M8 and M9 carry power.
 
+The top's layout is built in two steps. A base netlist, synthesized from the
+RTL with release 1.3's TAP, is laid out up to detailed routing; synthesis
+gives release 1.3's netlist byte for byte, and the flow repeats exactly at
+its pinned thread count. The routed base then takes on the
+netlist of the current RTL, with the base layout's scan chains, by a
+functional ECO: registers, partitions and ports pair by name, and only the
+cones whose signals differ change. It adds the TAP's two 38-bit status
+registers and their compare (76 registers and 87 gates beside ``u_tap``,
+clocked from leaves of the TAP clock's tree) and keeps every other cell with
+its place and wires, so the clock tree, the partitions' clock branches and
+the port paths stay those of release 1.3. The last stage's timing ECO and
+fillers follow as at the partition.
+
 9 Power
 =======
 

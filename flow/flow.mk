@@ -54,7 +54,10 @@ sce_part_SCAN    := constraints/sce_part.scan.sdc
 sce_part_SHIFT   := constraints/sce_part.shift.sdc
 sce_part_ENV      =
 
-sce_top_NETLIST  := $(BUILD)/sce_top/synth/sce_top.v
+# The top is laid out from its base netlist and takes on the current RTL's
+# netlist by an ECO on its routed stage (the stage after detailed routing,
+# below).
+sce_top_NETLIST  := $(BUILD)/sce_top/synth_base/sce_top.v
 sce_top_SDC      := constraints/sce_top.func.sdc
 sce_top_SCAN     := constraints/sce_top.scan.sdc
 sce_top_SHIFT    := constraints/sce_top.shift.sdc
@@ -75,9 +78,13 @@ sce_top_STAGE_VIEWS = $(if $(filter 10,$(1)),$(sce_top_VIEWS),$(call part_views,
 sce_top_STAGE_ENV   = $(if $(filter 10,$(1)),,PART_VIEWS=$(BUILD)/sce_part/$(ROUTE_VIEWS))
 sce_top_CHAINS   := $(BUILD)/sce_part/scan/chains.txt
 
+# The routed stage that the last stage starts from
+sce_part_ROUTED := 9_detail_route
+sce_top_ROUTED  := 9_rtl_eco
+
 level_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
             NETLIST=$($(1)_NETLIST) SDC=$($(1)_SDC) SCAN_SDC=$($(1)_SCAN) SHIFT_SDC=$($(1)_SHIFT) $($(1)_ENV) \
-            ECO_SETTINGS=$(ECO_SETTINGS)
+            ECO_SETTINGS=$(ECO_SETTINGS) ROUTED_STAGE=$($(1)_ROUTED)
 
 # ---------------------------------------------------------------------------
 # Stages
@@ -112,11 +119,43 @@ $(eval $(call layout_stage,$(1),7,common/cts,$(call stage_file,$(1),6_detail_pla
 $(eval $(call layout_stage,$(1),8,common/global_route,$(call stage_file,$(1),7_cts) $($(1)_SCAN) $($(1)_SHIFT) $($(1)_CAPTURE) \
     $(wildcard $(FLOW_DIR)/$(1)/net_plan.tcl)))
 $(eval $(call layout_stage,$(1),9,common/detail_route,$(call stage_file,$(1),8_global_route) $($(1)_SCAN) $($(1)_SHIFT) $($(1)_CAPTURE)))
-$(eval $(call layout_stage,$(1),10,common/finish,$(call stage_file,$(1),9_detail_route) $($(1)_SCAN) $($(1)_SHIFT) $($(1)_CAPTURE) \
+$(eval $(call layout_stage,$(1),10,common/finish,$(call stage_file,$(1),$($(1)_ROUTED)) $($(1)_SCAN) $($(1)_SHIFT) $($(1)_CAPTURE) \
     $(ECO_INPUTS) $(wildcard $(FLOW_DIR)/$(1)/eco.tcl $(FLOW_DIR)/$(1)/eco_settings.tcl)))
 endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
+
+# The top's RTL ECO: the netlist of the current RTL with the base layout's
+# scan chains (eco_target.tcl), which the routed base then takes on
+# (rtl_eco.tcl). Both run against the partition's views of its routed stage,
+# as the stages before them.
+sce_top_ECO_NETLIST := $(BUILD)/sce_top/synth/sce_top.v
+sce_top_ECO_TARGET  := $(BUILD)/sce_top/pnr/eco_target.odb
+sce_top_NETLIST_ECO := $(FLOW_DIR)/../tools/netlist_eco.tcl
+sce_top_ECO_ENV      = ECO_NETLIST=$(sce_top_ECO_NETLIST) ECO_TARGET=$(sce_top_ECO_TARGET) \
+                       BASE_CHAINS=$(BUILD)/sce_top/scan/chains.txt NETLIST_ECO=$(sce_top_NETLIST_ECO)
+
+$(sce_top_ECO_TARGET): $(call sums,$(FLOW_DIR)/sce_top/eco_target.tcl $(FLOW_DIR)/sce_top/settings.tcl $(COMMON_SCRIPTS) \
+    $(sce_top_ECO_NETLIST) $(BUILD)/sce_top/scan/chains.txt $(call part_views,$(ROUTE_VIEWS)))
+	@mkdir -p $(@D) $(BUILD)/sce_top/logs
+	@echo "layout: sce_top eco_target"
+	@$(call level_env,sce_top) $(call sce_top_STAGE_ENV,9) $(sce_top_ECO_ENV) \
+	   $(call pnr_run,$(BUILD)/sce_top/logs/eco_target.log,$(FLOW_DIR)/sce_top/eco_target.tcl) \
+	   || { tail -20 $(BUILD)/sce_top/logs/eco_target.log; exit 1; }
+	@grep -h '^eco target' $(BUILD)/sce_top/logs/eco_target.log || true
+
+$(call stage_file,sce_top,9_rtl_eco): $(call sums,$(FLOW_DIR)/sce_top/rtl_eco.tcl $(FLOW_DIR)/sce_top/settings.tcl $(COMMON_SCRIPTS) \
+    $(sce_top_SDC) $(sce_top_SCAN) $(sce_top_SHIFT) $(sce_top_CAPTURE) $(call part_views,$(ROUTE_VIEWS)) \
+    $(sce_top_NETLIST_ECO) $(call stage_file,sce_top,9_detail_route) $(sce_top_ECO_TARGET))
+	@mkdir -p $(@D) $(BUILD)/sce_top/logs
+	@echo "layout: sce_top rtl_eco"
+	@start=$$(date +%s); \
+	 $(call level_env,sce_top) $(call sce_top_STAGE_ENV,9) $(sce_top_ECO_ENV) \
+	   $(call pnr_run,$(BUILD)/sce_top/logs/9_rtl_eco.log,$(FLOW_DIR)/sce_top/rtl_eco.tcl) \
+	   || { tail -20 $(BUILD)/sce_top/logs/9_rtl_eco.log; exit 1; }; \
+	 echo "layout: sce_top rtl_eco took $$(( $$(date +%s) - start )) s"
+	@grep -h '^\[9_rtl_eco\]' $(BUILD)/sce_top/logs/9_rtl_eco.log || true
+$(BUILD)/sce_top/pnr/9_rtl_eco.def: $(call stage_file,sce_top,9_rtl_eco) ;
 
 # Side outputs of the stages
 $(BUILD)/%/pnr/6_detail_place.def: $(BUILD)/%/pnr/6_detail_place.odb ;
@@ -366,7 +405,7 @@ $(eval $(call floorplan_check,sce_top,top))
 .PHONY: flow-gate
 
 flow-gate:
-	@tclsh scripts/flow_gate.tcl $(BUILD) signoff/pending $(LAYOUT_LEVELS)
+	@tclsh scripts/flow_gate.tcl $(BUILD) signoff/pending $(foreach level,$(LAYOUT_LEVELS),$(level):$($(level)_ROUTED))
 
 # The gate's bars on good and faulty scratch reports
 .PHONY: flow-gate-test

@@ -2,11 +2,12 @@
 # flow_gate.tcl : placed and routed reports of each level against the flow's bars
 # ===========================================================================
 #
-# tclsh scripts/flow_gate.tcl BUILD PENDING LEVEL...
+# tclsh scripts/flow_gate.tcl BUILD PENDING LEVEL[:ROUTED]...
 #
 # Reads BUILD/LEVEL/reports/STAGE.gate and the logs of the stages up to it,
-# for the placed stage (keys flow-LEVEL-ITEM) and the detail-routed stage
-# (keys flow-LEVEL-routed-ITEM). A miss whose key stands in PENDING is
+# for the placed stage (keys flow-LEVEL-ITEM) and the routed stage that the
+# last stage starts from (keys flow-LEVEL-routed-ITEM): 9_detail_route, or
+# ROUTED where a level names a stage after it. A miss whose key stands in PENDING is
 # reported as open. Exits 1 on any other miss, on a pending row that covers
 # nothing, and when a report or log cannot be read.
 
@@ -149,13 +150,19 @@ proc gate_stage {build level stage prefix logs} {
   verdict ${key}supply [expr {$supplies == 0}] "$supplies unconnected supply pins [names $figures unconnected_supply_pins]"
   if {$routed} {
     verdict ${key}unrouted [expr {$unrouted == 0}] "$unrouted signal nets without wires [names $figures unrouted_nets]"
-    verdict ${key}drc [expr {$violations == 0}] "$violations router DRC violations (reports/9_detail_route.drc)"
+    verdict ${key}drc [expr {$violations == 0}] "$violations router DRC violations (reports/$stage.drc)"
   }
 }
 
-foreach level $levels {
+foreach item $levels {
+  lassign [split $item :] level routed
   dict for {stage how} $stages {
-    gate_stage $build $level $stage [dict get $how prefix] [dict get $how logs]
+    set logs [dict get $how logs]
+    if {$stage eq "9_detail_route" && $routed ne "" && $routed ne $stage} {
+      set stage $routed
+      lappend logs $routed
+    }
+    gate_stage $build $level $stage [dict get $how prefix] $logs
   }
 }
 

@@ -15,7 +15,7 @@ gds   = "build/sce_top/final/sce_top.gds"
 # start is the DEF written beside the routed database, since the sign-off
 # tools cannot read that database's newer schema.
 [frozen]
-start = "build/sce_top/pnr/9_detail_route.def"
+start = "build/sce_top/pnr/9_rtl_eco.def"
 keep  = ["ports", "logic", "pins", "pin_order", "outline"]
 
 # Modes

@@ -12,7 +12,7 @@ if {[file exists $::env(FLOW_DIR)/$::env(LEVEL)/eco_settings.tcl]} {
 
 set timing_corners {SS FF}
 set clock_tree_built 1
-open_stage 9_detail_route $macro_views [list $::env(SDC) $::env(SCAN_SDC)]
+open_stage $::env(ROUTED_STAGE) $macro_views [list $::env(SDC) $::env(SCAN_SDC)]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ---------------------------------------------------------------------------
@@ -302,42 +302,12 @@ dict for {name -} $touched_cells {
 # ---------------------------------------------------------------------------
 # Routing of the touched nets
 # ---------------------------------------------------------------------------
-proc destroy_wires {names} {
-  set count 0
-  foreach name $names {
-    set net [[ord::get_db_block] findNet $name]
-    if {$net eq "NULL"} { continue }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr count
-    }
-  }
-  return $count
-}
-
 set rerouted [lsort [dict keys $touched_nets]]
 destroy_wires $rerouted
 global_route -end_incremental
 
-# The router can stop with DRT-1231 on a pin without an access point, on a
-# net that the ECO did not touch. Such nets lose their wires as well and the
-# route is run again.
 set drc_file $build_dir/reports/10_finish.route.drc
-for {set round 1} {1} {incr round} {
-  if {![catch {detailed_route -output_drc $drc_file} message]} { break }
-  set pins [regexp -all -inline {No access point for ([^ ]+?)\.?(?:\s|$)} $message]
-  if {$round > 3 || ![string match *DRT-1231* $message] || ![llength $pins]} { error $message }
-  set nets {}
-  foreach {- pin} $pins {
-    set iterm [$block findITerm $pin]
-    set net [expr {$iterm eq "NULL" ? [[$block findBTerm $pin] getNet] : [$iterm getNet]}]
-    if {$net ne "NULL"} { lappend nets [$net getName] }
-  }
-  puts "\[10_finish\] eco route $round: DRT-1231 on [llength $nets] nets, routed again: $nets"
-  lappend rerouted {*}$nets
-  destroy_wires $nets
-}
+lappend rerouted {*}[detailed_route_retrying $drc_file "\[10_finish\] eco"]
 set rerouted [lsort -unique $rerouted]
 puts "\[10_finish\] eco route: [llength $rerouted] nets rerouted, router violations [router_violations $drc_file]"
 }

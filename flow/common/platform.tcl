@@ -588,6 +588,45 @@ proc unrouted_nets {} {
   return $open
 }
 
+# Drops the wires of the named nets; returns how many had one
+proc destroy_wires {names} {
+  set count 0
+  foreach name $names {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} { continue }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+
+# Detailed routing after an ECO. The router can stop with DRT-1231 on a pin
+# without an access point, on a net that the ECO did not touch. Such nets
+# lose their wires as well and the route is run again, three times at most.
+# Returns the names of those nets; prefix opens the log lines.
+proc detailed_route_retrying {drc_file prefix} {
+  set block [ord::get_db_block]
+  set rerouted {}
+  for {set round 1} {1} {incr round} {
+    if {![catch {detailed_route -output_drc $drc_file} message]} { break }
+    set pins [regexp -all -inline {No access point for ([^ ]+?)\.?(?:\s|$)} $message]
+    if {$round > 3 || ![string match *DRT-1231* $message] || ![llength $pins]} { error $message }
+    set nets {}
+    foreach {- pin} $pins {
+      set iterm [$block findITerm $pin]
+      set net [expr {$iterm eq "NULL" ? [[$block findBTerm $pin] getNet] : [$iterm getNet]}]
+      if {$net ne "NULL"} { lappend nets [$net getName] }
+    }
+    puts "$prefix route $round: DRT-1231 on [llength $nets] nets, routed again: $nets"
+    lappend rerouted {*}$nets
+    destroy_wires $nets
+  }
+  return $rerouted
+}
+
 # Violations in the router's own report, one 'violation type' entry each
 proc router_violations {file} {
   if {![file exists $file]} { return -1 }
@@ -611,11 +650,13 @@ proc report_gate {stage} {
   puts $fh [format "%-24s %d" unconstrained_endpoints [unconstrained_endpoints $stage]]
   puts $fh [format "%-24s %d %s" illegal_macros [llength $macros] [lrange $macros 0 9]]
   puts $fh [format "%-24s %d %s" unconnected_supply_pins [llength $supplies] [lrange $supplies 0 9]]
-  # Routed stages: nets without wires and the router's violations
-  if {$stage in {9_detail_route 10_finish}} {
+  # Routed stages: nets without wires and the router's violations, from the
+  # last full route or from the top's RTL ECO
+  if {$stage in {9_detail_route 9_rtl_eco 10_finish}} {
     set open [unrouted_nets]
+    set routed [expr {$stage eq "9_rtl_eco" ? $stage : "9_detail_route"}]
     puts $fh [format "%-24s %d %s" unrouted_nets [llength $open] [lrange $open 0 9]]
-    puts $fh [format "%-24s %d" router_drc_violations [router_violations $::build_dir/reports/9_detail_route.drc]]
+    puts $fh [format "%-24s %d" router_drc_violations [router_violations $::build_dir/reports/$routed.drc]]
   }
   close $fh
 }

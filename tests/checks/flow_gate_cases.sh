@@ -30,14 +30,22 @@ clean() {
     : > "$1/blk/pending"
 }
 
+# $1 folder: the clean level with a routed stage after detailed routing
+# (the top's RTL ECO), whose report meets every bar
+eco_stage() {
+    sed 's/^stage .*/stage                    9_rtl_eco/' "$1/blk/reports/9_detail_route.gate" > "$1/blk/reports/9_rtl_eco.gate"
+    echo "[INFO] 9_rtl_eco done" > "$1/blk/logs/9_rtl_eco.log"
+}
+
 # $1 case, $2 expected exit (0 or 1), $3 key that must FAIL (or - for none),
-# $4 a command run in the case's folder to spoil it
+# $4 a command run in the case's folder to spoil it, $5 the level as the
+# gate is told it (default blk)
 failed=0
 run_case() {
     local dir=$out/$1
     clean "$dir"
     (cd "$dir" && eval "$4")
-    tclsh "$gate" "$dir" "$dir/blk/pending" blk > "$dir/gate.log" 2>&1
+    tclsh "$gate" "$dir" "$dir/blk/pending" "${5:-blk}" > "$dir/gate.log" 2>&1
     local rc=$?
     local verdict=PASS
     [ $rc -eq "$2" ] || verdict=FAIL
@@ -63,6 +71,13 @@ run_case no-log         1 flow-blk-routed-report       "rm blk/logs/8_global_rou
 run_case bad-number     1 flow-blk-routed-report       "sed -i 's/^setup_wns_ps .*/setup_wns_ps n\\/a/' $r"
 run_case pending-hold   0 -                            "sed -i 's/^hold_wns_ps .*/hold_wns_ps -4.0/' $r; echo 'flow-blk-routed-hold  a listed miss' > blk/pending"
 run_case stale-pending  1 flow-blk-routed-hold         "echo 'flow-blk-routed-hold  a listed miss' > blk/pending"
+
+# A level whose last stage starts from the RTL ECO is gated on that stage.
+e=blk/reports/9_rtl_eco.gate
+run_case eco-clean      0 -                            "eco_stage ." blk:9_rtl_eco
+run_case eco-setup      1 flow-blk-routed-setup        "eco_stage .; sed -i 's/^setup_wns_ps .*/setup_wns_ps -0.2/' $e" blk:9_rtl_eco
+run_case eco-no-report  1 flow-blk-routed-report       ':' blk:9_rtl_eco
+run_case eco-no-log     1 flow-blk-routed-report       "eco_stage .; rm blk/logs/9_rtl_eco.log" blk:9_rtl_eco
 
 echo "flow gate cases: $failed failed"
 [ $failed -eq 0 ]
