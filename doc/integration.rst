@@ -9,10 +9,13 @@ Coney-SCE integration notes
 The engine ``sce_top`` is one hard macro of 397.794 x 347.760 um on ASAP7,
 with its four ``sce_part`` partitions and all 28 SRAMs inside. The chip
 places two of them, one per detector. Every figure below comes from run
-r43, the release run of release 1.3, and from ``make handoff`` on its
-layouts, unless a section names another run. The RTL after release 1.3
-reads the BIST status as section 10 and the interface (section 5) describe,
-and its own layout is not signed off yet.
+r46, the release run of release 1.4, and from ``make handoff`` on its
+layouts, unless a section names another run. Release 1.4's layout is
+release 1.3's (run r43) but for the TAP's status registers, which it adds
+by an ECO, so its clock trees of ``core_clk`` and ``fab_clk`` and its
+partitions are run r43's, and figures of run r43 hold for it where a
+section names that run. The TAP reads the BIST status as section 10 and
+the interface (section 5) describe.
 
 1 Deliverables
 ==============
@@ -117,7 +120,7 @@ The specification allows 3% static drop per rail at 1.25 times the peak
 load, which is 2.4% at the peak load since drop is linear in current. Of
 that, the engine's budget at the peak load is 2.1% at the top and 0.3% in a
 partition, fed at its own bumps.
-The following table gives sign-off's figures of run r43 at the peak of the
+The following table gives sign-off's figures of run r46 at the peak of the
 workload run at SS.
 
 ==================================  ===========  =================
@@ -201,15 +204,15 @@ not in it.
 Clock      Corner  Registers  Earliest  Mean      Latest    Skew
                               (ps)      (ps)      (ps)      (ps)
 =========  ======  =========  ========  ========  ========  ========
-core_clk   SS      14,279     429.6     440.8     484.3     54.7
+core_clk   SS      14,279     429.6     440.8     484.2     54.6
 core_clk   TT      14,279     319.8     340.9     372.1     52.3
-core_clk   FF      14,279     257.0     283.8     308.4     51.4
+core_clk   FF      14,279     257.0     283.8     308.3     51.3
 fab_clk    SS      94         164.0     165.0     166.2     2.2
 fab_clk    TT      94         124.9     126.9     128.1     3.2
 fab_clk    FF      94         103.3     106.4     107.7     4.4
-tap_tck    SS      118        132.0     132.8     134.0     2.0
-tap_tck    TT      118        97.4      103.3     104.5     7.1
-tap_tck    FF      118        78.1      87.3      89.2      11.1
+tap_tck    SS      194        134.0     135.8     138.5     4.5
+tap_tck    TT      194        98.7      105.6     108.2     9.5
+tap_tck    FF      194        79.2      89.3      91.8      12.6
 =========  ======  =========  ========  ========  ========  ========
 
 These arrivals start from an ideal edge at the clock pin, as the Liberty
@@ -377,7 +380,7 @@ A run goes as follows, with ``scan_mode`` low and both clocks running:
 
 March C- takes about 20,500 ``core_clk`` cycles, bound by the top's 2048-word
 macros. Started and read through the TAP, the routed netlists passed on all
-28 macros in 21,985 ``core_clk`` cycles (``make netlist-bist``, run r43).
+28 macros in 21,985 ``core_clk`` cycles (``make netlist-bist``, run r46).
 A run flushes the datapath as a core reset does and leaves the macros of the
 selected controllers at zero, so the tables and kernels among them must be
 loaded again before the next view.
@@ -392,7 +395,7 @@ bumps against one grid, gives each its own ports (resets and test mode pins
 shared), and times the pair in every mode at SS and FF with the hand-off
 Liberty models and SDC. The run record (Run r39: integration trial of the
 hand-off) gives its faults, fixes and checks, and the figures below come
-from run r43.
+from run r46.
 
 The following table gives the worst slack of the pair in each mode and
 corner. Only the ports' paths are timed here, since the models hold the
@@ -403,8 +406,8 @@ Mode       Corner  Setup (ps)      Hold (ps)
 =========  ======  ==============  =============
 func       SS      +14.8           +6.0
 func       FF      +117.5          +7.7
-shift      SS      +1,795.8        +6.0
-shift      FF      +1,901.1        +7.7
+shift      SS      +1,798.4        +6.0
+shift      FF      +1,903.0        +7.7
 capture    SS      +14.8           +6.0
 capture    FF      +117.5          +7.7
 bist       SS      +14.8           +6.0
@@ -421,7 +424,7 @@ and cells (17 in func, capture and bist, 5 in shift) were left out, and the
 =============================
 
 * Crosstalk delay is analysed with timing windows (``make crosstalk``,
-  run r43). Each coupling capacitance of sign-off's extraction counts twice
+  run r46). Each coupling capacitance of sign-off's extraction counts twice
   at SS for setup and not at all at FF for hold where the timing windows of
   its two nets meet, and once where they do not or one net never switches.
   The following table gives the worst slack over the four modes, nominal,
@@ -433,21 +436,23 @@ and cells (17 in func, capture and bist, 5 in shift) were left out, and the
               (ps)       (ps)       (ps)       (ps)       (ps)       (ps)
   ==========  =========  =========  =========  =========  =========  =========
   sce_part    +30.9      +6.5       +6.9       +10.9      +1.3       +2.2
-  sce_top     +6.0       -60.4      -85.9      +8.8       -3.3       -1.5
-  flat        +7.1       -95.9      -101.8     +3.6       -13.2      -9.5
+  sce_top     +5.8       -61.4      -87.8      +8.8       +1.4       -3.0
+  flat        +6.2       -96.0      -101.8     +3.6       -11.1      -9.6
   ==========  =========  =========  =========  =========  =========  =========
 
   The nominal figures are the windowed check's own, in the layout tool's
   timer; sign-off's own figures stand in the README's table of targets.
 
-  The partition meets the windowed check, and the top and flat timing miss
-  it (release 1.2: -109.6 and -113.5 ps setup, -11.6 and -26.8 ps hold).
+  The partition meets the windowed check, the top meets its hold, and the
+  top's setup and flat timing miss it (release 1.3: -60.4 and -95.9 ps
+  setup, -3.3 and -13.2 ps hold; release 1.2: -109.6 and -113.5 ps setup,
+  -11.6 and -26.8 ps hold).
   At the top the worst victims are the horizontal channel's M6 nets of 60
   to 100 um between the repeater islands, with 4 to 8.5 fF to one
   neighbour, on paths between the logic column and the east strip. In flat
   timing the worst paths run from the east strip into ``u_part1``
   (``u_east.east_krn_addr[9]`` to ``u_part1/u_kernel.mem_addr[7]``, +89.6 ps
-  nominal, -95.8 ps windowed), where short top nets at the partition's
+  nominal, -96.0 ps windowed), where short top nets at the partition's
   pins (5 to 26 um) gain up to 72 ps, with the partition's wires behind the
   pins in their load. The attempts to close it are recorded
   ("Runs p1, b1 to b15 and r43: signal integrity"), and the misses stand
@@ -464,8 +469,8 @@ and cells (17 in func, capture and bist, 5 in shift) were left out, and the
 * The SRAM timing views are typical only. Paths through the SRAMs carry a
   10% derate in their place, and SRAM power comes from the specification's
   estimates, so both are estimates.
-* Flat timing of the engine over all its registers meets setup by 8.1 ps
-  at SS and hold by 3.8 ps at FF in all four modes (run r43). Balanced at
+* Flat timing of the engine over all its registers meets setup by 6.1 ps
+  at SS and hold by 3.9 ps at FF in all four modes (run r46). Balanced at
   SS, the partitions' registers come 3.7 to 12.5 ps before the top's own at
   FF (section 6).
 * The partition's timing models were written from its functional

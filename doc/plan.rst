@@ -449,10 +449,10 @@ islands of rows for repeaters, each as wide as the shortest row that takes
 a tap (14 um) and 11.9 um high, at 25, 40, 55, 70 and 85% of its length.
 With no rows at all, the clock trunk to the east strip went unbuffered, and
 repair buffers legalized all along the channel had congested its west
-mouth. In release 1.3 (run r43, ``make channel-cells``) the islands hold
-743 inverters, 217 buffers and 13 clock tree cells, 280 taps and one
-AND2x6 that setup repair rebuilt there from a repeater and the gate behind
-it.
+mouth. In releases 1.3 and 1.4 (runs r43 and r46, ``make channel-cells``)
+the islands hold 743 inverters, 217 buffers and 13 clock tree cells, 280
+taps and one AND2x6 that setup repair rebuilt there from a repeater and the
+gate behind it.
 
 The following table gives the strip widths of the layout.
 

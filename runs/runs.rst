@@ -767,6 +767,26 @@ of the runs that decided something follow the table.
      - -
      - 0
      - 9,945.5
+   * - e5
+     - sce_top
+     - -
+     - release 1.3's top rebuilt up to detailed routing, RTL ECO stage, ECO stage, filled
+     - +5.0
+     - 0.00
+     - +8.9
+     - -
+     - 0
+     - 9,980.1
+   * - r46
+     - both
+     - 4fa2e59
+     - routed, RTL ECO stage at the top, GDS, whole sign-off, release bars, hand-off
+     - +5.0
+     - 0.00
+     - +8.9
+     - -
+     - 0
+     - 9,980.1
 
 Hold, overflow and DRC count are empty until the clock tree and routing have
 run. From run 16 on, slack and hold are the flow's own figures at its last
@@ -777,8 +797,8 @@ figures of the last runs stand in the records. The records are
 ``r10_top_column.rst``, ``r14_top_reset.rst``, ``r15_route.rst``,
 ``r24_top_close.rst``, ``r33_top_setup.rst``, ``r37_partition_clocks.rst``,
 ``r39_integration_trial.rst``, ``r41_partition_branches.rst``,
-``r42_crosstalk_windows.rst``, ``r43_signal_integrity.rst`` and
-``r45_bist_status.rst``. Run r36's area is
+``r42_crosstalk_windows.rst``, ``r43_signal_integrity.rst``,
+``r45_bist_status.rst`` and ``r46_rtl_eco.rst``. Run r36's area is
 sign-off's cell area; the rows of r33 to r35 leave it blank, as their
 records give none. Run r38 is ``make signoff`` from a clean checkout with an
 empty build folder. The final DEFs of both levels are byte for byte those of
@@ -837,3 +857,12 @@ is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of b4aee87
 with an empty build folder (6,972 s; 13 of 15 steps passed, the top's sign-off and the integration trial failed); its final DEFs are byte for byte
 r44's, and its top ends OPEN, not signed off. The release bars were not run
 on it, since a level with open items cannot pass them.
+
+Run e5 rebuilt release 1.3's top in a copy of commit 80a8309 at 4 threads
+up to detailed routing and ran the RTL ECO stage and the ECO stage on it
+from the working copy that became commit 4fa2e59 (record "Runs e5 and
+r46: the mended RTL by ECO on the top"). Run r46 is the release run of
+release 1.4: ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout
+of 4fa2e59 with an empty build folder (7,451 s, every step passed), then
+``make release-bars`` on the same build (2,485 s). Its partition's final DEF is byte
+for byte r45's, and its top's is e5's.

@@ -22,16 +22,16 @@ sce_top,bench_cycles,203115
 sce_top,bench_peak_end_ns,74713
 sce_top,bench_peak_start_ns,63746
 sce_top,bench_view_cycles,45659
-sce_top,cell_area_um2,9945.51
-sce_top,core_area_um2,136758
-sce_top,die_area_um2,138374
+sce_top,cell_area_um2,9980.07
+sce_top,core_area_um2,136721
+sce_top,die_area_um2,138337
 sce_top,excepted_endpoints,89750
 sce_top,exceptions,59
-sce_top,hold_slack_ns,-0.003097
+sce_top,hold_slack_ns,0.008784
 sce_top,max_delays_ns,7.7
 sce_top,period_ns,0.675
-sce_top,power_mw,334.397
-sce_top,setup_slack_ns,-0.050146
+sce_top,power_mw,334.61
+sce_top,setup_slack_ns,0.00633
 sce_top,synth_cells,49586
 sce_top,timed_endpoints,119608
-sce_top,wire_length_um,562892
+sce_top,wire_length_um,568298
