@@ -12,9 +12,10 @@ an IEEE 1149.1 TAP.
 
 ## Status
 
-**Release 1.4** (code commit `4fa2e59`, release run r46) is signed off at
-both levels: `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of
-`4fa2e59` with an empty build folder passed all 15 steps in 7,451 s, with
+**Release 1.4** (code commit `4fa2e59`, release commit `c8e2752`, release
+run r46) is signed off at both levels: `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of `4fa2e59` with an empty
+build folder passed all 15 steps in 7,451 s, with
 **SIGNOFF PASS for the partition `sce_part` (29 checks) and the top
 `sce_top` (30 checks)**, and `make release-bars` on the same build passed
 at both levels (2,485 s; 30 and 31 checks). The figures below come from run r46.
@@ -46,7 +47,7 @@ folder; the release commit adds only documents and the run's records.
 | 1.1 | `a6239a3` | `8b99fd3` | r41: `make signoff` and `make release-bars` | 2026-12-25 | SIGNOFF PASS at both levels with `[frozen]`, release bars passed |
 | 1.2 | `8021ecb` | `c390615` | r42: `make signoff` and `make release-bars` | 2026-12-25 | SIGNOFF PASS at both levels with `[frozen]`, release bars passed |
 | 1.3 | `4605d9d` | `80a8309` | r43: `make signoff` and `make release-bars` | 2026-12-25 | SIGNOFF PASS at both levels with `[frozen]`, release bars passed |
-| 1.4 | `4fa2e59` | the commit that records run r46 | r46: `make signoff` and `make release-bars` | 2026-12-26 | SIGNOFF PASS at both levels with `[frozen]`, release bars passed |
+| 1.4 | `4fa2e59` | `c8e2752` | r46: `make signoff` and `make release-bars` | 2026-12-26 | SIGNOFF PASS at both levels with `[frozen]`, release bars passed |
 
 ## Changes in release 1.4
 
@@ -180,27 +181,27 @@ corner for hold, over the four modes.
 
 `make ci` (run by `.ci/run`) checks what every landing must keep. The
 following table gives its steps and their times in the run of `.ci/run` from
-a clean clone of commit `36a75cc`, with an empty `HOME` and an empty build
-folder, which passed all 15 steps in about 1,900 s (32 minutes). The flow
-gate passed as open on the top's routed setup, which signoff/pending lists.
+a clean clone of commit `c8e2752` (release 1.4), with an empty `HOME` and
+an empty build folder, which passed all 15 steps in 2,053 s (34 minutes).
+Its top's final DEF was byte for byte run r46's.
 
 | Lane | Step | What it runs | Time (s) |
 |---|---|---|---|
-| main | `synth` | synthesis of both levels | 24 |
-| main | `eqcheck` | equivalence of each synthesized netlist with its RTL | 37 |
-| main | `layout` | both levels at full size to GDS, through detailed routing and the ECO stage, with the partition's views of its routed stage and its final views | 1,411 |
-| main | `ci-early-part` | `signoff run --early` on the placed partition | 101 |
-| main | `ci-early-top` | `signoff run --early` on the placed top | 133 |
-| main | `check-floorplan` | floorplan and scan chain check of both placed levels | 23 |
-| main | `flow-gate` | placed and routed reports against the flow's bars and signoff/pending | 10 |
-| main | `scan-flush` | every chain and channel shifted through the routed netlists | 16 |
-| main | `eqcheck-final` | equivalence of the last netlist of the flow with the RTL, both levels | 35 |
+| main | `synth` | synthesis of both levels | 23 |
+| main | `eqcheck` | equivalence of each synthesized netlist with its RTL | 33 |
+| main | `layout` | both levels at full size to GDS, through detailed routing, the top's base netlist and RTL ECO stage, and the ECO stage, with the partition's views of its routed stage and its final views | 1,615 |
+| main | `ci-early-part` | `signoff run --early` on the placed partition | 116 |
+| main | `ci-early-top` | `signoff run --early` on the placed top | 150 |
+| main | `check-floorplan` | floorplan and scan chain check of both placed levels | 26 |
+| main | `flow-gate` | placed and routed reports against the flow's bars and signoff/pending (the top's routed report is its RTL ECO stage's) | 11 |
+| main | `scan-flush` | every chain and channel shifted through the routed netlists | 18 |
+| main | `eqcheck-final` | equivalence of the last netlist of the flow with the RTL, both levels | 41 |
 | side | `model-test` | reference model self-checks | 14 |
 | side | `unit` | unit benches (bus, TAP, memory BIST, BIST through the TAP) | 11 |
-| side | `ci-bench-part` | `signoff run --only lock,design,bench,coverage,mutants`, partition | 116 |
-| side | `ci-bench-top` | the same at the top | 438 |
+| side | `ci-bench-part` | `signoff run --only lock,design,bench,coverage,mutants`, partition | 108 |
+| side | `ci-bench-top` | the same at the top | 442 |
 | side | `xcheck-rtl` | four-state reset simulation of the RTL | 13 |
-| side | `flow-gate-test` | the flow gate on faulty scratch reports | 11 |
+| side | `flow-gate-test` | the flow gate on faulty scratch reports | 10 |
 
 The flow gate fails on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro, an unconnected supply pin, a signal net without
